@@ -1,0 +1,73 @@
+import shutil
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
+
+import make_cases  # noqa: E402
+
+CASES = make_cases.CASES_DIRECTORY
+FILES = ("meta.hex", "stream.hex", "pictures.hex", "expected.hex", "tails.hex")
+
+
+def lines(name, file_name):
+    return (CASES / name / file_name).read_text().split()
+
+
+@pytest.mark.parametrize("name", sorted(make_cases.CASES))
+def test_case_is_complete_and_consistent(name):
+    meta = [int(value, 16) for value in lines(name, "meta.hex")]
+    assert len(meta) == 4
+    counts = [len(lines(name, file_name)) for file_name in ("stream.hex", "expected.hex", "tails.hex", "pictures.hex")]
+    assert meta == counts
+    for file_name, digits in (("stream.hex", 48), ("expected.hex", 44), ("tails.hex", 20), ("pictures.hex", 16)):
+        assert all(len(line) == digits for line in lines(name, file_name))
+    assert make_cases.check_case(CASES / name) == []
+
+
+@pytest.mark.parametrize("name", ("small", "basic", "errors"))
+def test_generation_is_reproducible(name, tmp_path):
+    make_cases.write_case(name, tmp_path)
+    for file_name in FILES:
+        assert (tmp_path / name / file_name).read_bytes() == (CASES / name / file_name).read_bytes(), file_name
+
+
+def test_readme_names_the_generator():
+    assert "python3 model/make_cases.py" in (CASES / "README.txt").read_text()
+
+
+def test_overflow_cases():
+    parities = [int(line, 16) >> 76 & 1 for line in lines("spill", "tails.hex")]
+    assert parities.count(0) > 512
+    assert lines("flat", "tails.hex") == []
+
+
+def test_errors_case_has_filler_and_drops():
+    transfers, configs = make_cases.case_errors()
+    _, events = make_cases.stream.input_stage(transfers, configs)
+    assert (events.early_starts, events.filler_blocks, events.dropped_blocks) == (1, 1, 3)
+    tags = [int(line, 16) >> 160 for line in lines("errors", "expected.hex")]
+    assert any(tag & make_cases.stream.TAG_FILLER for tag in tags)
+
+
+@pytest.mark.parametrize("file_name, line", (("expected.hex", 17), ("tails.hex", 3), ("stream.hex", 40)))
+def test_check_finds_a_corrupted_file(file_name, line, tmp_path):
+    shutil.copytree(CASES / "basic", tmp_path / "basic")
+    path = tmp_path / "basic" / file_name
+    text = path.read_text().split("\n")
+    digit = text[line - 1][-1]
+    text[line - 1] = text[line - 1][:-1] + ("0" if digit != "0" else "1")
+    path.write_text("\n".join(text))
+    problems = make_cases.check_case(tmp_path / "basic")
+    assert problems
+    if file_name != "stream.hex":
+        assert problems[0].startswith(f"{file_name} line {line}:")
+
+
+def test_check_finds_a_missing_line(tmp_path):
+    shutil.copytree(CASES / "small", tmp_path / "small")
+    path = tmp_path / "small" / "expected.hex"
+    path.write_text("".join(path.read_text().splitlines(keepends=True)[:-1]))
+    assert make_cases.check_case(tmp_path / "small")
