@@ -1,0 +1,112 @@
+Design review
+=============
+
+Before design work the plan was checked by working concrete cases through it
+step by step, and each fault below was shown with its failing case and fixed
+in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 26 26
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The picture settings were latched once at the input, although two
+       pictures are in flight. A 1920x1080 picture with a Cb QP offset of 0 is
+       followed by one with +4. The horizontal filter then runs the first
+       picture's last window and flush window with the second picture's
+       offset and size, so chroma tc and the last-row and flush decisions are
+       wrong.
+     - high
+     - A staging register set, a four-entry configuration queue, and the
+       picture's entry index carried with every CTB and window.
+     - ``+test=b2b``, back-to-back pictures that differ in size and chroma QP
+       offsets.
+   * - 2
+     - The halves and column areas were indexed by a CTB number that restarts
+       at each picture. A 960x544 picture (135 CTBs) ends in half 0, and the
+       next picture's CTB 0 overwrites block (0, 0) of half 0 before the last
+       window reads it. At 176x144 the held column of the next picture
+       overwrites the column area that the pending flush window still has to
+       read.
+     - high
+     - A free-running CTB count indexes the halves, the column areas and the
+       ownership rules.
+     - The transpose protocol model, and ``+test=b2b`` with pictures of odd
+       and of 4k + 1 CTBs and SAO held off at the end of a picture.
+   * - 3
+     - A core reset during spilling left tails in the external memory. In the
+       next picture that spills, the first fill is a stale tail, so the data
+       is wrong or the filter waits forever. The index cannot tell an old
+       group 600 of parity 0 from a new one.
+     - high
+     - A 3-bit epoch in the spill index, advanced at every core reset. Fills
+       of another epoch are accepted and dropped.
+     - The spill and fill protocol model, and ``+test=spill`` with a core
+       reset while tails are outside.
+   * - 4
+     - The resets are registered at the port, so a registered ready stayed
+       high for one cycle while the logic behind it was already in reset. The
+       decoder's block at that edge counted as delivered and was lost, and
+       the fill and AXI readies behaved the same way.
+     - high
+     - The ready and valid flops at the ports also take the raw port reset.
+     - ``+test=reset_core`` and ``+test=reset_axi``, which check every
+       handshake in the first cycle of the reset and the first cycle after
+       it.
+   * - 5
+     - Errors in the block stream hung the block or shifted every later
+       picture. A start flag one block early either left CTB 509 incomplete,
+       so that the ownership rules stalled forever, or moved the next picture
+       by one block.
+     - medium
+     - Filler blocks complete an open picture at an early start flag, extra
+       blocks are dropped, and each case sets a sticky status bit.
+     - ``+test=errors``, with a missing block and extra blocks.
+   * - 6
+     - A chroma group coded with one raw sample and one residual chain missed
+       its slot in every flat coloured area. Cb 400 and Cr 620 give a residual
+       of +220 at the step from Cb to Cr, so the group takes 157 bits and
+       leaves a 29-bit tail, and an 8,192-wide row has 1,024 tails against
+       512 overflow entries.
+     - medium
+     - Prediction never crosses components, and Cb and Cr each start with a
+       raw sample. The flat group now codes in 31 bits.
+     - ``+test=flat``, and the model test of the flat coloured group, which
+       counts the tails of a row.
+   * - 7
+     - At ``LINES`` = 4 a block pair is filtered in one cycle, but a pair
+       arrives only every second cycle, so the filters idle half the time,
+       and ``LINES`` = 2 still keeps one block a cycle. The plan had tied
+       throughput to ``LINES``.
+     - medium
+     - ``LINES`` is chosen by the cell count of the first synthesis, nearest
+       50,000 instances. Throughput holds at both values.
+     - The cell counts of the first synthesis at both values, and
+       ``FIGURE ctb_cycles`` of ``+test=workload``.
+   * - 8
+     - The windows and the line store assume CTBs in raster order of the
+       picture, which a stream coded with tiles does not give.
+     - medium
+     - The interface requires raster order, and the decoder reorders a tiled
+       stream.
+     - The interface specification. No test.
+
+The budgets were recomputed with the fixed plan and hold. The 22 macros take
+25,281 um2, and the core is about 290 x 207 um at 56% and 1.4:1. The pins fit
+every edge (194 west, 178 east, 307 south, and 178 on the east half of the
+north edge in the ECO), and the port budgets leave 402 to 971 ps inside the
+block in the base and the ECO. The transpose read takes about 350 to 370 ps of
+882 ps. The transpose buffer uses 832 of its 1,024 words and the line store
+has 3,072 slots. This code's worst case is 171 bits, which leaves a 43-bit
+tail, and an overflow entry holds the tail and its 16-bit index in 59 of its
+64 bits. The edge-parameter store needs about 850 bits a CTB. The steady state
+is estimated at 390 to 400 cycles a CTB against the limit of 420, and the
+static drop, scaled with the macro rows at full load, at 2.3 to 2.95%. Two
+budgets hold with little margin and are watched: the arbiter's path to the
+macro enables (720 to 800 ps of 882 ps with hold buffers) and the static drop
+under the macro rows. Their measured values are recorded in the run records.

@@ -1,0 +1,668 @@
+Saddleback-DBF interface specification
+======================================
+
+The block ``saddleback`` has four data interfaces, a register interface and
+the clock, reset and scan ports. Every data interface uses valid and ready. A
+transfer happens at a rising edge of the interface's clock at which both are
+high. Every input port is registered inside the block, either by a flop as
+the first stage or, for a ready input, by at most one level of enable logic
+ahead of the first flop. Every output port comes straight from a flop.
+
+The block holds an output's valid and its data steady until the transfer, and
+only a reset takes valid down before that. Data outputs have no meaning while
+their valid is low.
+
+
+Block format
+------------
+
+A block is 4x4 samples of 10 bits, 160 bits in all. Sample (r, c) with row r
+and column c from 0 to 3 lies at bits [(4 r + c) x 10 +: 10], and row 0 is the
+top row. The same layout is used at the decoder port, at the SAO port and
+inside the block. Components are numbered 0 for Y, 1 for Cb and 2 for Cr.
+
+
+Ports
+-----
+
+Budgets are the external delays in functional mode, counted from the mean
+clock arrival at the port registers. In shift mode every port has 40% of the
+10 ns period. Every port is driven by ``BUFx4_ASAP7_75t_R`` and loads 5 fF.
+The ECO revision changes only the budgets marked ECO.
+
+Clock, phase, reset and scan (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 14 42
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget
+   * - ``clk``
+     - in
+     - 1
+     - clock
+     - 909 ps period (func), 10 ns (shift)
+   * - ``axi_phase``
+     - in
+     - 1
+     - ``clk``
+     - 364 ps in (40%)
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - 364 ps in (40%)
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - 364 ps in (40%)
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``
+     - 364 ps in (40%)
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``
+     - 364 ps out (40%)
+
+Decoder input (west edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 14 42
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget
+   * - ``dec_valid``
+     - in
+     - 1
+     - ``clk``
+     - 365 ps in (ECO: 455 ps)
+   * - ``dec_ready``
+     - out
+     - 1
+     - ``clk``
+     - 365 ps out
+   * - ``dec_data``
+     - in
+     - 160
+     - ``clk``
+     - 365 ps in (ECO: 455 ps)
+   * - ``dec_side``
+     - in
+     - 32
+     - ``clk``
+     - 365 ps in (ECO: 455 ps)
+
+SAO output (east edge, ECO: east half of the north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 14 42
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget
+   * - ``sao_valid``
+     - out
+     - 1
+     - ``clk``
+     - 365 ps out (ECO: 480 ps)
+   * - ``sao_ready``
+     - in
+     - 1
+     - ``clk``
+     - 365 ps in
+   * - ``sao_data``
+     - out
+     - 160
+     - ``clk``
+     - 365 ps out (ECO: 480 ps)
+   * - ``sao_tag``
+     - out
+     - 16
+     - ``clk``
+     - 365 ps out (ECO: 480 ps)
+
+Spill and fill (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 14 42
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget
+   * - ``spill_valid``
+     - out
+     - 1
+     - ``clk``
+     - 410 ps out
+   * - ``spill_ready``
+     - in
+     - 1
+     - ``clk``
+     - 410 ps in
+   * - ``spill_data``
+     - out
+     - 64
+     - ``clk``
+     - 410 ps out
+   * - ``spill_index``
+     - out
+     - 16
+     - ``clk``
+     - 410 ps out
+   * - ``fill_valid``
+     - in
+     - 1
+     - ``clk``
+     - 410 ps in
+   * - ``fill_ready``
+     - out
+     - 1
+     - ``clk``
+     - 410 ps out
+   * - ``fill_data``
+     - in
+     - 64
+     - ``clk``
+     - 410 ps in
+   * - ``fill_index``
+     - in
+     - 16
+     - ``clk``
+     - 410 ps in
+
+AXI4-Lite (south edge)
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every AXI port is timed against ``clk_axi`` with 820 ps of its 1,818 ps
+period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 14 42
+
+   * - port
+     - dir
+     - width
+     - clock
+     - budget
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - ``clk_axi``
+     - 820 ps in
+   * - ``s_axi_awvalid``
+     - in
+     - 1
+     - ``clk_axi``
+     - 820 ps in
+   * - ``s_axi_awready``
+     - out
+     - 1
+     - ``clk_axi``
+     - 820 ps out
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+     - ``clk_axi``
+     - 820 ps in
+   * - ``s_axi_wvalid``
+     - in
+     - 1
+     - ``clk_axi``
+     - 820 ps in
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - ``clk_axi``
+     - 820 ps out
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - ``clk_axi``
+     - 820 ps in
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - ``clk_axi``
+     - 820 ps in
+   * - ``s_axi_bvalid``
+     - out
+     - 1
+     - ``clk_axi``
+     - 820 ps out
+   * - ``s_axi_bready``
+     - in
+     - 1
+     - ``clk_axi``
+     - 820 ps in
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - ``clk_axi``
+     - 820 ps out
+   * - ``s_axi_arvalid``
+     - in
+     - 1
+     - ``clk_axi``
+     - 820 ps in
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - ``clk_axi``
+     - 820 ps out
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - ``clk_axi``
+     - 820 ps in
+   * - ``s_axi_rvalid``
+     - out
+     - 1
+     - ``clk_axi``
+     - 820 ps out
+   * - ``s_axi_rready``
+     - in
+     - 1
+     - ``clk_axi``
+     - 820 ps in
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``clk_axi``
+     - 820 ps out
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - ``clk_axi``
+     - 820 ps out
+
+``clk_axi`` is made inside the block from ``clk`` and ``axi_phase``, as the
+specification's section on clocks describes. Its rising edges are the rising
+edges of ``clk`` that start a cycle of the 550 MHz AXI clock.
+
+
+Decoder side band
+-----------------
+
+Each block at the decoder port carries ``dec_side``. The decoder keeps every
+field within its range, and the block does not check them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - bits
+     - field
+     - meaning
+   * - 1:0
+     - ``bs_left``
+     - Boundary strength of the left edge, 0 to 2. For chroma, the luma value
+       at the start of the edge segment.
+   * - 3:2
+     - ``bs_top``
+     - Boundary strength of the top edge, 0 to 2, chosen in the same way.
+   * - 10:4
+     - ``qp``
+     - QpY of the coding unit, two's complement, -12 to 51. A chroma block
+       carries the value of the luma 8x8 region at its position.
+   * - 11
+     - ``disable``
+     - Filter disable (PCM with the loop filter disabled, or transquant
+       bypass). The block's samples are never modified. A chroma block carries
+       the value of the luma 8x8 region at its position.
+   * - 15:12
+     - ``beta_offset``
+     - ``slice_beta_offset_div2``, two's complement, -6 to 6.
+   * - 19:16
+     - ``tc_offset``
+     - ``slice_tc_offset_div2``, two's complement, -6 to 6.
+   * - 20
+     - ``start``
+     - First block of a picture.
+   * - 31:21
+     - reserved
+     - Ignored.
+
+The block uses the offsets of a CTB's first block for the whole CTB. The
+decoder repeats the QP and disable flag of each luma 8x8 region on the chroma
+blocks at its position, and the block may use either copy. The order of the
+blocks is given in the specification's section on block order.
+
+
+SAO tag
+-------
+
+Each block at the SAO port carries ``sao_tag``. The order of the blocks and
+the meaning of j, the half blocks and the windows are given in the
+specification's section on processing windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - bits
+     - field
+   * - 1:0
+     - Component (0 Y, 1 Cb, 2 Cr).
+   * - 2
+     - Half block, a chroma block at the top or bottom of the picture.
+   * - 3
+     - Filler, the CTB that owns the column contained filler blocks.
+   * - 4
+     - First output block of the picture.
+   * - 5
+     - Last output block of the picture.
+   * - 6
+     - The block belongs to a flush window.
+   * - 11:7
+     - j, the output block's index within its column (0 to 16).
+   * - 15:12
+     - Column index within the window (luma 0 to 15, then chroma positions 0
+       to 7, shared by the Cb and Cr columns of a position).
+
+
+Spill and fill
+--------------
+
+A tail leaves through the spill port as ``spill_data`` with its index on
+``spill_index``, and comes back through the fill port in the same order. The
+external memory returns both unchanged as ``fill_data`` and ``fill_index``.
+The block reads the epoch and the group of a fill from ``fill_index``.
+
+.. list-table:: Spill and fill index
+   :header-rows: 1
+   :widths: 12 88
+
+   * - bits
+     - field
+   * - 11:0
+     - Group index g (luma 0 to 2,047, chroma 2,048 to 3,071).
+   * - 12
+     - Row parity, the CTB row number of the stored rows mod 2.
+   * - 15:13
+     - Epoch, the value of ``EPOCH`` when the tail was spilled.
+
+.. list-table:: Spill and fill data
+   :header-rows: 1
+   :widths: 12 88
+
+   * - bits
+     - field
+   * - 42:0
+     - Tail, coded bits 170:128 of the group, zero above the code length.
+   * - 58:43
+     - The spill index again.
+   * - 63:59
+     - Zero.
+
+``spill_valid`` rises when a tail must leave, either because the overflow
+queue is full or because earlier tails are still outside. ``fill_ready`` is
+high whenever the overflow queue has a free entry and the core is not in
+reset, also when no tail is outside. At most one tail leaves and one returns
+for each group, which is at most 24 each way for a CTB.
+
+
+Registers
+---------
+
+The registers lie in the ``clk_axi`` domain behind AXI4-Lite with a 12-bit
+byte address and 32-bit data. Every register lies at a word address, and any
+other address, one that is not a multiple of 4 included, reads 0 and ignores
+writes. Every response is OKAY (``bresp`` and ``rresp`` 0). A byte
+whose ``wstrb`` bit is 0 is not written. Bits that are not listed read 0 and
+ignore writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 16 50
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5342_4446
+     - [31:0] block identifier (``SBDF`` in ASCII)
+   * - 0x004
+     - ``PIC_SIZE``
+     - RW
+     - 0x0438_0780
+     - [13:3] width / 8, [29:19] height / 8 (1920 x 1080 at reset)
+   * - 0x008
+     - ``CHROMA_QP``
+     - RW
+     - 0x0000_0000
+     - [4:0] Cb QP offset, [12:8] Cr QP offset, two's complement
+   * - 0x00C
+     - ``STATUS``
+     - RW1C
+     - 0x0000_0000
+     - [0] early start, [1] dropped blocks, [2] fill error
+   * - 0x010
+     - ``EPOCH``
+     - RO
+     - 0x0000_0000
+     - [2:0] current spill epoch
+   * - 0x014
+     - ``SCRATCH``
+     - RW
+     - 0x0000_0000
+     - [31:0] no function
+   * - other
+     - none
+     - RO
+     - 0x0000_0000
+     - Reads 0, writes are ignored.
+
+``PIC_SIZE`` holds the width in bits 13:0 and the height in bits 29:16, each a
+multiple of 8, so bits 2:0 and 18:16 read 0. A write with some strobes low
+forms each field from the written bytes and the old contents of the others. A
+width or height below 64 is then stored as 64 and one above 8,192 as 8,192.
+
+``CHROMA_QP`` stores any 5-bit value as written and reads it back. The filters
+use each offset clipped to -12 to 12.
+
+``STATUS`` holds three sticky bits. Bit 0 is set when a picture was completed
+with filler blocks, bit 1 when blocks were dropped after the end of a picture
+or before the first start flag, and bit 2 on a fill error. A bit is cleared by
+writing 1 to it. The core signals each event as a pulse that it stretches to
+two core cycles, and the bit is set by the next ``clk_axi`` edge. A bench must
+allow two ``clk_axi`` cycles between an event and its bit.
+
+``EPOCH`` shows the epoch of the line store. It advances by one at the first
+cycle of every core reset. It is cleared only when the core reset and the AXI
+reset are asserted together, as at power-on, and an AXI reset alone leaves it
+unchanged.
+
+``PIC_SIZE`` and ``CHROMA_QP`` form the staging set. It is sampled when the
+decoder port accepts a block with the start flag set. A write whose B transfer
+completed before that edge is seen by the picture. A picture in flight keeps
+its sampled settings whatever is written later.
+
+The slave performs one write and one read at a time. It may accept the address
+and data of the next write while the B response of the previous write waits,
+but it performs that write only after the B transfer has completed. Reads work
+in the same way with the R transfer, and a read returns the register values at
+the edge at which it is performed. Within these rules the timing of the
+readies and of the responses is free, and a bench must not depend on it.
+
+
+Resets
+------
+
+Each domain has its own reset. The two may be asserted together or alone, in
+any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - state
+     - core reset alone (``rst_n``)
+     - AXI reset alone (``s_axi_aresetn``)
+   * - pipeline, transpose buffer, output stage
+     - Emptied. Blocks and windows in flight are lost. The CTB count and the
+       ownership counters return to 0.
+     - Not affected.
+   * - configuration queue
+     - Emptied. No picture is open after the reset.
+     - Not affected. Pictures in flight keep their sampled settings.
+   * - line store and overflow queue
+     - Emptied. Tails outside are forgotten.
+     - Not affected.
+   * - epoch
+     - Advances by one (cleared to 0 when both resets are asserted together).
+     - Not affected.
+   * - registers and staging set
+     - Not affected.
+     - Return to their reset values.
+   * - sticky events
+     - None are raised by the reset itself.
+     - Events that occur while the AXI domain is in reset are lost.
+   * - ports held idle during the reset
+     - ``dec_ready``, ``fill_ready``, ``sao_valid``, ``spill_valid`` low.
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+       ``s_axi_bvalid``, ``s_axi_rvalid`` low.
+
+After a core reset the decoder starts again with a block that has the start
+flag set. Blocks before it are dropped and set ``STATUS`` bit 1. Tails that
+were outside at the reset carry the old epoch and are dropped when they come
+back.
+
+An AXI reset aborts a write or read in progress, and its response is never
+given. It leaves the epoch unchanged, so tails that are outside at that moment
+come back as current tails and the line store goes on.
+
+Handshakes at reset entry and exit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reset is registered once at the port, and the valid and ready flops of
+the ports take the raw reset at their inputs as well. Let E be the first edge
+of the domain's clock at which the reset is sampled low, and R the first edge
+at which it is sampled high again.
+
+* A transfer can still complete at E. The block delivers an output transfer
+  normally, and an input transfer at E is accepted and discarded by the reset.
+* From the edge after E up to and including R, no port of the domain completes
+  a transfer, because every valid and ready that the block drives is low.
+* The first transfer can complete at the edge after R, in the first cycle after
+  the reset ends.
+
+The ports of the other domain are not affected.
+
+
+Throughput
+----------
+
+The decoder and SAO ports carry one block a cycle when neither side stalls. A
+CTB needs 384 cycles at that rate, and the specification allows at most 420
+cycles a CTB at the decoder port without spill or backpressure. ``dec_ready``
+falls when the pipeline is held by SAO backpressure, a full write queue, the
+ownership rules, a line-store wait or a full configuration queue. Latency from
+a block in to its output is not fixed, and a bench compares the streams in
+order. The register interface takes one write and one read at a time.
+
+
+Collisions and order
+--------------------
+
+The table gives the outcome wherever two requests can meet on one address or
+resource, or states that the order between them is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - outcome
+   * - A register read and a write of the same register performed at one
+       ``clk_axi`` edge
+     - The read returns the value before the write. The write takes effect.
+   * - Write address before write data
+     - The address is held until the data arrives. The write takes effect when
+       both have been received and is followed by its B transfer.
+   * - Write data before write address
+     - The data is held until the address arrives, with the same result.
+   * - Write address and data at the same edge
+     - The write takes effect with the same result as in the two cases above.
+   * - A write and a read of different registers
+     - Independent. Each takes effect or returns as if alone.
+   * - A ``STATUS`` clear at the same edge as a new event on that bit
+     - The bit stays set.
+   * - Two events on different ``STATUS`` bits at one edge
+     - Both bits are set.
+   * - A write to the staging set and a start-of-picture handshake
+     - The set is sampled at the handshake edge. A write whose B transfer
+       completed before that edge is seen. For a write still in progress at
+       that edge the order is free, and the picture may get the old or the new
+       value, so software waits for the B transfer before the start block is
+       offered.
+   * - A start flag while the open picture is incomplete
+     - The input stage completes the open picture with filler blocks, sets
+       ``STATUS`` bit 0 and then takes the flagged block as the first block of
+       a new picture.
+   * - Blocks after the last block of a picture and before the next start flag
+     - Accepted at the port and dropped. ``STATUS`` bit 1 is set.
+   * - A start flag while all four configuration entries are in use
+     - The flagged block waits at the port until an entry is freed.
+   * - A read-back of a held block and a queued write of the same block
+     - The read-back waits until the write has left the queue, then returns the
+       written data. A write presented in the same cycle as the read-back
+       counts as queued. The waiting read-back leaves its bank to the queue.
+   * - A horizontal-filter read and a vertical-filter read-back in one bank
+     - The horizontal filter's read is granted. The read-back waits for a later
+       cycle.
+   * - Two queued writes to one bank
+     - One is granted in a cycle and the other waits. The arbiter takes the
+       older, but the order is free for the result, because no two queued
+       writes address the same block.
+   * - A group read and a group write on one slot macro
+     - They are served in different cycles. For one group the read of the rows
+       above is always requested before the write of the new rows and returns
+       the rows of the previous CTB row. Otherwise the order is free.
+   * - A fill and a pop of the same overflow entry
+     - The pop returns the tail that the fill brought. The entry is not read
+       before the fill has been written.
+   * - A fill and a pop of different entries
+     - Independent. When they fall on one overflow macro they are served in
+       different cycles, in either order.
+   * - A new tail while the queue is full or a tail is outside
+     - The tail leaves through the spill port. A new tail and a fill never
+       both enter the queue, because a fill arrives only while tails are
+       outside.
+   * - A spill and a fill at the same edge
+     - Independent. Both complete.
+   * - A fill of an epoch other than the current one
+     - Accepted and dropped. No entry is used and no error is raised.
+   * - A fill of the current epoch while no tail is outside
+     - Accepted and dropped. ``STATUS`` bit 2 is set.
+   * - A popped entry whose index is not the group being read
+     - ``STATUS`` bit 2 is set, and the tail is used as stored.
+   * - A transfer in the last cycle before a reset is sampled, or in the first
+       cycle after it ends
+     - As given under Handshakes at reset entry and exit.

@@ -1,0 +1,942 @@
+Saddleback-DBF specification
+============================
+
+Saddleback-DBF is the deblocking stage of one HEVC Main 10 decoder core. It
+receives the reconstructed picture as 4x4 blocks of 64x64 CTBs (4:2:0, 10-bit
+samples), filters every vertical edge, turns the blocks through a four-bank
+transpose buffer, filters every horizontal edge and passes the result to SAO.
+A line store keeps the rows above the current CTB row for pictures up to 8,192
+samples wide. The filters are bit-exact to ITU-T H.265, clause 8.7.2.
+
+The video processor has four decoder cores with one Saddleback each, so four
+copies of the block are placed on the die. The block is implemented flat in
+ASAP7 as the module ``saddleback`` and runs at 1.1 GHz. The decoder feeds it
+from the west and SAO takes its output on the east. Spill and fill memory, the
+register bus, clocks, resets and scan reach it from the south.
+
+The ports, their formats, the registers and the outcome of every collision are
+given in the interface specification.
+
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - unit
+     - module
+     - function
+   * - input stage
+     - ``sb_input``
+     - Skid buffer on the decoder port, side-band decode, block position
+       counters, configuration queue, QP average and threshold lookup for
+       vertical edges, stream error handling.
+   * - vertical-edge filter
+     - ``sb_vfilter``
+     - Pairs each block with its left neighbour and applies the luma strong
+       and normal filters and the chroma filter on the 8x8 grid.
+   * - transpose buffer
+     - ``sb_transpose``
+     - Skewed bank mapping, write queue, bank arbiter, four bank pairs, read
+       select and edge-parameter store.
+   * - horizontal-edge filter
+     - ``sb_hfilter``
+     - Reads blocks in column order, pairs each with the block above and
+       applies the same arithmetic as the vertical filter.
+   * - line store
+     - ``sb_line_store``
+     - Packer, unpacker, twelve slot macros, two overflow macros, spill and
+       fill ports.
+   * - output stage
+     - ``sb_output``
+     - SAO tag and output skid buffer.
+   * - registers
+     - ``sb_regs``
+     - AXI4-Lite slave and register file in the ``clk_axi`` domain.
+   * - filter arithmetic
+     - ``sb_luma_line``, ``sb_chroma_line``, ``sb_luma_decision``,
+       ``sb_beta_tc``
+     - Shared by both filters.
+   * - wrappers
+     - ``sb_sram_256x128``, ``sb_sram_256x32``, ``sb_sram_256x64``,
+       ``sb_clock_gate``
+     - The only modules that name kit cells or macros.
+
+The parameter ``LINES`` is the number of edge lines that each filter processes
+in a cycle. It may be 2 or 4 and defaults to 4. Every block belongs to exactly
+one edge pair (as p or as q), so at one block a cycle a pair reaches a filter
+every second cycle. At ``LINES`` = 4 the pair is filtered in one cycle and the
+filter is idle in the other. At ``LINES`` = 2 the pair takes both cycles. Both
+values keep one block a cycle, so throughput does not decide ``LINES``. The
+first synthesis counts the cells at both values, and ``LINES`` is set to the
+value that brings the block nearest 50,000 instances. The counts and the
+choice are recorded in the run records.
+
+The filter arithmetic is pipelined over three stages: decision, arithmetic,
+and clip and select. The beta and tc tables are typed in from ITU-T H.265,
+clause 8.7.2, and the 4:2:0 chroma QP mapping from clause 8.6.1.
+
+
+Block order and side band
+-------------------------
+
+CTBs arrive in raster order of the picture. The windows and the line store
+depend on this order, so a decoder that codes with tiles must reorder its CTBs
+to raster order before the port. Within a CTB the decoder sends the luma blocks
+in raster order, then the Cb blocks and then the Cr blocks, each time only the
+blocks that lie inside the picture.
+
+Picture width and height are multiples of 8 from 64 to 8,192. The CTB in
+column ``ctb_x`` is min(64, W - 64 ctb_x) luma samples wide, so it has ``lcols``
+= width / 4 luma block columns (even, 2 to 16) and ``ccols`` = ``lcols`` / 2
+chroma block columns. Rows follow the same rule with ``lrows`` and ``crows``.
+Only the last CTB of a row and the CTBs of the last row can be partial.
+
+Each block carries a 32-bit side band with the boundary strength of its left
+and top edges, the QpY of its coding unit, a filter-disable flag, the slice's
+beta and tc offsets and a start-of-picture flag. A chroma block carries the QP
+and disable flag of the luma 8x8 region at the same position, and its
+strengths are the luma values at the start of its edge segment. Slices hold
+whole CTBs, so the offsets are equal for every block of a CTB, and the block
+uses those of the CTB's first block. The chroma QP offsets, the picture size
+and the status are registers.
+
+Edges lie on the 8x8 grid of each component. A vertical edge at block column
+``bx`` is filtered only when ``bx`` is even and either ``bx`` > 0 or the CTB is
+not in the first CTB column, so the left picture edge is never filtered. Top
+edges follow the same rule with ``by`` and the first CTB row. Luma edges are
+filtered when the strength is above 0 and chroma edges only at strength 2. The
+samples of a block whose disable flag is set are never modified.
+
+The thresholds follow clause 8.7.2 for a bit depth of 10. The slice offsets
+of an edge are those of the CTB that contains its q block, and the chroma
+picture offset (cQpPicOffset) is the Cb or Cr offset of the picture's
+configuration entry.
+
+
+Stream errors
+-------------
+
+Errors in the block stream never hang the block. A start-of-picture flag that
+arrives before the open picture is complete makes the input stage finish that
+picture with filler blocks before it accepts the flagged block. A filler block
+has every sample at 512, strength 0, the disable flag set, QP 0 and offsets 0,
+and every output block of a column whose CTB contained a filler block is marked
+in the tag. Blocks that arrive after the last block of a picture and before the
+next start flag are accepted and dropped. Each case sets its own sticky bit in
+``STATUS``. After a core reset no picture is open, so blocks that arrive before
+the first start flag are dropped in the same way.
+
+
+Pictures in flight and the configuration queue
+----------------------------------------------
+
+The vertical filter starts a picture while the horizontal filter still works on
+the last windows of the previous one, so two pictures can be in the pipeline at
+once. Software writes the settings of the next picture (``PIC_SIZE`` and
+``CHROMA_QP``) into a staging set. The staging set is sampled when the decoder
+port accepts a block with the start flag set, and the sample is placed in a
+four-entry configuration queue. Every CTB and every window carries the index
+of its picture's entry, and the horizontal filter, the line store and the
+output stage use the entry of the window they work on. An entry is freed when
+the last block of its picture leaves the SAO port. While all four entries are
+in use, a block with the start flag waits at the port.
+
+CTBs are numbered by a free-running 4-bit count that never restarts at a
+picture and wraps at 16. Differences of the count are taken modulo 16. The
+count indexes the transpose halves and column areas, and the ownership rules
+compare counts, so a picture change never disturbs them.
+
+
+Processing windows and the output order
+---------------------------------------
+
+All vertical edges of the picture are filtered first and all horizontal edges
+then on the result, as clause 8.7.2 requires. The block streams in windows that
+are shifted against the CTBs so that both passes run at one block a cycle.
+
+Vertical edges
+~~~~~~~~~~~~~~
+
+The vertical filter pairs the blocks at x - 4 and x across each edge at x, a
+multiple of 8 samples of the component. In a full CTB the pairs are (15 of the
+previous CTB, 0), (1, 2), (3, 4) and so on for luma, and (7 of the previous CTB,
+0), (1, 2), (3, 4), (5, 6) for chroma.
+
+The held column of a CTB is its last block column inside the picture, per
+component (luma column ``lcols`` - 1, chroma column ``ccols`` - 1). It is
+written to the transpose buffer unfiltered, or filtered as q when it is an even
+chroma column. It is read back when the next CTB of the same row sends its
+first column, filtered as p with that column, and written again. The last CTB
+of a row has no next CTB, so its held column is never read back.
+
+Windows
+~~~~~~~
+
+The horizontal filter works on windows shifted one block column to the left
+and one block row up against the CTBs. Window W(k) belongs to CTB k (the
+free-running count) and holds, in this order:
+
+1. Luma. The held luma column of CTB k - 1, unless CTB k is the first CTB of
+   its row, then luma columns 0 to ``lcols`` - 2 of CTB k.
+2. Chroma. For each chroma column position, taken in the same way (the held
+   chroma column of CTB k - 1 unless CTB k is first in its row, then chroma
+   columns 0 to ``ccols`` - 2 of CTB k), the Cb column and then the Cr column.
+
+When CTB k is the last of its row, W(k) is followed by its flush window F(k).
+F(k) holds the held luma column of CTB k, then its held Cb column and its held
+Cr column. Every output block of F(k) has tag bit 6 set. Windows complete in
+CTB order, and a flush window counts as part of its W(k).
+
+The column index in the tag counts the luma columns of a window from 0 and the
+chroma positions from 0, and the Cb and Cr columns of one position share it.
+In a flush window the luma column and the chroma position are both 0. Within a
+column the blocks leave from top to bottom in order of j.
+
+Luma columns
+~~~~~~~~~~~~
+
+A luma column of a CTB with ``nrows`` = ``lrows`` block rows is output as
+follows:
+
+* j = 0 is the group above, rows 60 to 63 of the CTB above taken from the line
+  store, after horizontal filtering with block row 0. A CTB in the first CTB
+  row of the picture has no j = 0 block.
+* Block row r, for r = 0 to ``nrows`` - 2, is output as j = r + 1.
+* Block row ``nrows`` - 1 (row 15 of a full CTB) is written to the line store
+  and not output. In the last CTB row of the picture it is output as
+  j = ``nrows``.
+
+The luma horizontal edge at block row 2m lies between input block rows 2m - 1
+and 2m. The top edge of the CTB (m = 0) lies between the group above and block
+row 0.
+
+Chroma columns
+~~~~~~~~~~~~~~
+
+The line store keeps only two chroma rows, so chroma output blocks are shifted
+up two rows. For each component of a CTB with ``crows`` chroma block rows,
+output block j covers chroma rows 4j - 2 to 4j + 1 of the CTB, held in block
+rows 0 to 3, for j = 0 to ``crows`` - 1.
+
+* j = 0 takes rows -2 and -1 from the line store (rows 30 and 31 of the CTB
+  above). In the first CTB row of the picture it is a top half block with tag
+  bit 2 set, picture rows 0 and 1 in block rows 2 and 3, and zeros in block rows
+  0 and 1.
+* Rows 4 ``crows`` - 2 and 4 ``crows`` - 1 (30 and 31 of a full CTB) are
+  written to the line store. In the last CTB row of the picture they are output
+  instead as a bottom half block j = ``crows`` with tag bit 2 set, those rows in
+  block rows 0 and 1, and zeros in block rows 2 and 3.
+
+The chroma horizontal edge at chroma row 8m lies inside output block j = 2m,
+with p1 and p0 in block rows 0 and 1 and q0 and q1 in block rows 2 and 3.
+
+The number of output blocks in a column follows from these rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CTB row
+     - luma column
+     - Cb or Cr column
+   * - first row, not last
+     - ``nrows`` - 1
+     - ``crows``
+   * - first and last row
+     - ``nrows``
+     - ``crows`` + 1
+   * - middle row
+     - ``nrows``
+     - ``crows``
+   * - last row, not first
+     - ``nrows`` + 1
+     - ``crows`` + 1
+
+A full CTB in a middle row therefore gives 16 x 16 + 2 x 8 x 8 = 384 output
+blocks, as many as it takes in.
+
+Tag flags
+~~~~~~~~~
+
+Tag bit 4 is set on the first output block of a picture and bit 5 on the last,
+which is the last block of the picture's last flush window. Bit 3 is set on
+every output block of a column whose owning CTB contained a filler block. The
+held column of CTB k - 1 in W(k) is owned by CTB k - 1, and the group above
+belongs to the column below it.
+
+
+Transpose buffer
+----------------
+
+The transpose buffer has four banks. Each bank is a pair of macros at one
+address: a 256x128 macro for bits 9:2 of the 16 samples of a block and a
+256x32 macro for bits 1:0. A bank word holds one whole block.
+
+Bank mapping
+~~~~~~~~~~~~
+
+Block (bx, by) of a component is stored in bank (bx + by) mod 4. Horizontally
+and vertically adjacent blocks are therefore in different banks. The vertical
+filter writes in row order and the horizontal filter reads in column order,
+and both step through the four banks in turn.
+
+Halves and column areas
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank holds two CTB halves and four column areas. A half keeps all columns
+of a CTB but its held column and is selected by the parity of the CTB count. A
+column area keeps one held column and is selected by the CTB count mod 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - blocks per copy
+     - copies
+     - blocks
+     - words per bank
+   * - half (15 luma columns, 7 columns of Cb and of Cr)
+     - 15 x 16 + 2 x 7 x 8 = 352
+     - 2
+     - 704
+     - 176
+   * - column area (1 luma column, 1 Cb and 1 Cr column)
+     - 16 + 2 x 8 = 32
+     - 4
+     - 128
+     - 32
+   * - total
+     -
+     -
+     - 832 of 1,024
+     - 208 of 256
+
+Every column of 16 luma or 8 chroma blocks spreads evenly over the four banks,
+so each bank carries exactly a quarter of every region.
+
+Ownership rules
+~~~~~~~~~~~~~~~
+
+Three rules keep ownership of the halves, the column areas and the blocks
+without state per block.
+
+1. The vertical filter may start CTB k only when window W(k - 2) is complete,
+   counting the windows of the previous picture and flush windows. CTB k
+   overwrites the half of CTB k - 2, which W(k - 2) reads, and the column area
+   of CTB k - 4, which was read by W(k - 3) or by the flush window of CTB k - 4.
+2. The horizontal filter may start W(k) only when the vertical filter has
+   finished CTB k and no write of CTB k, or of the rewritten held column of
+   CTB k - 1, is still in the write queue.
+3. A read-back of a held block that is still in the write queue waits until
+   that write has left the queue.
+
+The rules are enforced with two free-running 4-bit counters, both reset to 0.
+``ctb_written`` counts the CTBs whose writes have all left the queue and
+``window_done`` counts the completed windows, flush windows included. Rule 1
+holds when (k - ``window_done``) mod 16 is at most 1. Rule 2 holds when
+(``ctb_written`` - k) mod 16 is 1, 2 or 3.
+
+Write queue and arbiter
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The vertical filter writes its p and q blocks together, on two lanes that
+always fall in different banks. Writes enter an 8-block queue, and the vertical
+filter stalls while the queue cannot take two blocks. In every cycle the
+arbiter grants the horizontal filter's read first and then the vertical
+filter's read-back, if its bank is free and rule 3 does not hold it. It then
+tries the two oldest queued writes and grants each whose bank is still free,
+the younger only when its bank differs from the older one's. A read-back that
+rule 3 holds leaves its bank to the queue, because it waits for a write in that
+queue. A write presented in the same cycle as a read-back of the same block
+counts as queued. The horizontal filter's read is always granted, and its data
+returns exactly two cycles after the request. A granted read-back returns its
+data two cycles after the grant.
+
+The younger of the two oldest writes may leave first. ``ctb_written`` counts a
+CTB when the entry that carries its last-write mark leaves as the oldest
+entry, and the mark moves to the older entry when the younger leaves first.
+No two queued writes address the same block, because rule 3 holds the rewrite
+of a held block back until its first write has left.
+
+The depth of eight follows from the arrival and drain rates. In a luma block
+row the vertical filter writes 17 blocks for 16 that arrive (the held block is
+written twice), and in a chroma row 9 for 8, in pairs every second cycle.
+Consecutive writes of a full CTB fall in adjacent banks, so the two oldest
+entries are always in different banks. The read takes one bank a cycle and
+moves on to the next bank in the following cycle, so it holds back at most one
+of the two, and the same entry seldom twice in a row. In a cycle without a
+read-back at least one write leaves, and both leave when the read is on neither
+bank, which keeps the queue at a few entries in steady state. A read-back comes
+once per block row. Eight entries leave room for the pairs that arrive while a
+read-back or a partial CTB, whose short rows can put consecutive writes in one
+bank, slows the queue. The transpose protocol model runs with a queue of four
+entries and finds no overflow and no deadlock.
+
+Read path
+~~~~~~~~~
+
+The bank select for the read data is registered with the read. The read path is
+the macro's clock to data, the wire from the bank pins, a 4:1 select in
+``sb_transpose`` and the horizontal filter's input register. The read request
+and its address come straight from registers in the horizontal filter, because
+the arbiter's compare and the macro address path fill most of a cycle (see
+Timing).
+
+Bank address map
+~~~~~~~~~~~~~~~~
+
+The word address of each half, column area and block within a bank is given
+by the design of the transpose buffer.
+
+.. table:: Bank address map
+
+   +--------------+---------------+-----------------------------------+
+   | words        | region        | word within the region            |
+   +==============+===============+===================================+
+   |              |               |                                   |
+   +--------------+---------------+-----------------------------------+
+
+
+Edge-parameter store
+--------------------
+
+The horizontal filter needs the top-edge strength, QP and disable flag of the
+blocks it reads. An edge-parameter store in flops mirrors the halves and
+column areas and keeps these values for every block in the buffer, with the
+CTB's slice offsets. The values of a block arrive with its read data.
+
+A CTB needs about 850 bits of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - content
+     - count
+     - bits
+   * - QP (7 bits) and disable flag of each luma 8x8 region
+     - 64 regions
+     - 512
+   * - luma top-edge strength (2 bits) on the 8x8 grid
+     - 8 edge rows x 16 columns
+     - 256
+   * - chroma top-edge flag (strength 2 or not) on the 8x8 grid
+     - 4 edge rows x 8 columns x 2 components
+     - 64
+   * - beta and tc offsets
+     - 1
+     - 8
+   * - total
+     -
+     - 840
+
+
+Line store
+----------
+
+The line store keeps the rows above the current CTB row for the horizontal
+filter. It writes the bottom rows of each CTB in one row and returns them when
+the row below reaches the same column.
+
+Groups
+~~~~~~
+
+A group is one column position of the rows kept above the current CTB row.
+It holds 160 bits of samples and the QP (7 bits) and disable flag of its region,
+168 bits in all.
+
+* Luma group g = 16 ``ctb_x`` + ``bx`` (0 to 2,047) holds the 4x4 block of rows
+  60 to 63 (block row 15, or ``nrows`` - 1 of a partial CTB) after vertical
+  filtering, with the QP and disable flag of that block.
+* Chroma group g = 2048 + 8 ``ctb_x`` + ``cbx`` (2,048 to 3,071) holds
+  rows 30 and 31 (or 4 ``crows`` - 2 and 4 ``crows`` - 1) of Cb and of Cr, with
+  the QP and disable flag of the region of that chroma block. Cb row 0 takes
+  sample positions 0 to 3, Cb row 1 positions 4 to 7, Cr row 0 positions 8 to 11
+  and Cr row 1 positions 12 to 15, and position i lies at bits [10 i +: 10] as
+  in a block.
+
+An edge changes at most three rows on each side, so no horizontal edge inside
+the CTB reaches these rows. They are stored after vertical filtering and meet
+their last edge, the top edge of the CTB below, when the next row reads them.
+A CTB has 16 luma and 8 chroma groups, and a row of 128 CTBs has 3,072
+groups.
+
+Code
+~~~~
+
+The packer codes each group losslessly, with residuals whose width is chosen
+per group. Fields are packed from bit 0 upward.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [5:0]
+     - QP + 12, unsigned (0 to 63)
+   * - [6]
+     - disable flag
+   * - [10:7]
+     - residual width w (0 to 10)
+   * - luma [20:11]
+     - sample 0, raw
+   * - luma, then
+     - 15 residuals of w bits each, for positions 1 to 15
+   * - chroma [20:11]
+     - Cb sample 0 (position 0), raw
+   * - chroma, then
+     - 7 Cb residuals of w bits (positions 1 to 7), Cr sample 0 (position 8)
+       raw in 10 bits, 7 Cr residuals of w bits (positions 9 to 15)
+
+Residual i is (s[i] - s[i - 1]) mod 1024, read as a signed w-bit number. The
+width w is the smallest value from 0 to 10 for which every residual of the
+group, taken as the signed value in -512 to 511 of (s[i] - s[i - 1]) mod 1024,
+lies in -2^(w-1) to 2^(w-1) - 1. A width of 0 means that every residual is 0.
+The unpacker adds each sign-extended residual to the previous sample modulo
+1024.
+
+Prediction never crosses from one component to the other, so a chroma group
+has a raw first sample for Cb and another for Cr. A flat coloured area (for
+example Cb 400 and Cr 620) then codes at w = 0.
+
+The code of a luma group is 21 + 15 w bits long and that of a chroma group
+31 + 14 w bits, both at most 171 bits (w = 10). Coded bits [127:0] go to the
+group's slot, with zeros above the code length. A luma group fits its slot for
+w up to 7 (126 bits) and a chroma group for w up to 6 (115 bits). A longer code
+leaves a tail, coded bits [170:128], which is 43 bits wide with zeros above the
+code length. The width field makes every slot self-describing, so the unpacker
+knows from the slot whether a tail follows.
+
+Slots and overflow
+~~~~~~~~~~~~~~~~~~
+
+Slot g holds group g. Twelve 256x128 macros give 3,072 slots, one for each
+group of an 8,192-wide row. Tails go to an overflow queue of 512 entries in two
+256x64 macros, kept as a circular queue. An entry holds the 43-bit tail and its
+16-bit spill index in 59 of its 64 bits (layout in the interface
+specification).
+
+Groups are read and written in the same column order in every row, and the
+read of a group always comes before the write of the same group in the next
+row. Tails therefore leave the queue in the order in which they entered it,
+and at most one tail per group index is held at a time. A picture whose rows
+have at most 512 groups (21 full CTBs, 1,344 samples) never spills, whatever
+its content. An 8,192-wide row of noise (w = 10 everywhere) leaves
+3,072 tails, of which 2,560 must wait outside.
+
+Spill and fill
+~~~~~~~~~~~~~~
+
+Tails enter the overflow path in group order as groups are written. A tail goes
+into the queue only when no tail is outside and the queue has a free entry.
+Otherwise it leaves through the spill port with its spill index. While any tail
+is outside, every new tail is spilled too, so the order is kept. Spilled tails
+come back in the same order through the fill port into freed entries. The
+unpacker waits while the tail it needs is outside.
+
+The spill index carries the group index, the parity of the CTB row whose rows
+are stored, and a 3-bit epoch. The epoch advances by one at every core reset
+and is cleared only when both resets are asserted together. A core reset clears the overflow state while
+tails may still be outside, and those tails can come back later through the
+fill port. A fill of another epoch is such a tail and is accepted and dropped.
+A fill of the current epoch while no tail is outside is accepted, dropped and
+sets the fill-error bit in ``STATUS``. When the unpacker takes an entry whose
+stored index is not the group it reads, it sets the same bit and uses the tail
+as stored.
+
+An AXI reset alone leaves the epoch unchanged. Clearing it there would make
+the tails that are outside at that moment stale, so they would be dropped when
+they came back and the unpacker would wait for them forever. Both resets
+together (power-on) clear it, and the external memory must then be empty.
+
+
+Throughput
+----------
+
+A CTB has 256 luma and 128 chroma blocks, so both filters need 384 cycles a CTB
+at one block a cycle. The specification allows 420 cycles a CTB without spill
+or backpressure, which leaves 36 cycles for read-back conflicts, window
+turn-around and line-store waits. A flush window costs 32 cycles once per CTB
+row and replaces the missing held column of the next row's first window.
+
+An 8,192 x 4,320 picture is 128 x 67.5 CTBs, which is 8,640 CTBs of area. At
+120 pictures a second that is 1.04 million CTBs a second, and at 1.1 GHz about
+1,060 cycles a CTB. The 420-cycle limit uses 40% of it.
+
+The workload run of the testbench measures the mean number of cycles between
+the first blocks of successive CTBs at the decoder port, with SAO and spill
+always ready, and prints it as ``FIGURE ctb_cycles``. The figure is recorded in
+the run records.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - kind
+     - period
+     - source
+   * - ``clk``
+     - port clock
+     - 909 ps (func), 10 ns (shift)
+     - port ``clk``
+   * - ``clk_axi``
+     - generated from ``clk``, edges 1, 2 and 5
+     - 1,818 ps (func)
+     - output of the clock gate ``u_axi_clock_gate``
+
+The AXI clock is made from ``clk`` by one clock gate (``sb_clock_gate``). Its
+enable is the registered port ``axi_phase``, which the top drives high in every
+core cycle that begins with a rising edge of the 550 MHz AXI clock. The gate
+passes the ``clk`` pulse that follows the cycle in which the register is high,
+so ``clk_axi`` rises at core edge E exactly when ``axi_phase`` was high in the
+cycle that began at edge E - 2. With ``axi_phase`` high in every second cycle
+these are the 550 MHz edges. The AXI domain shares the core clock tree up to
+the gate, so every path between the domains is a single-cycle synchronous path
+and there is no asynchronous crossing.
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Both are
+active low and synchronous to their own clock. Each is registered once at the
+port (``rst_n`` by ``clk``, ``s_axi_aresetn`` by ``clk_axi``) and distributed as
+the active-high internal resets ``rst`` and ``axi_rst``. The ready and valid
+flops at the ports also take the raw port reset at their inputs, so every
+handshake falls at the same edge at which the reset is registered. The
+interface specification gives the effect of each reset alone and the handshake
+at reset entry and exit.
+
+The modes are ``func`` and ``shift``. Every register is a scan flop, and every
+clock gate has its test enable on ``scan_en``. The 16 chains run from
+``scan_in[15:0]`` to ``scan_out[15:0]`` and are stitched by placement after
+the first global placement. The RTL declares the scan ports and ties
+``scan_out`` to 0 until the chains are stitched. The chain lengths are recorded
+in the run records.
+
+Sticky events of the core (early start, dropped blocks, fill error) are
+single-cycle pulses in the core domain. The core stretches each to two core
+cycles, so that a ``clk_axi`` edge samples it.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of 1.4:1, wider east-west. Utilization is the area
+of the standard cells (taps included, fill and decap not) and macros over the
+core area, and the target is 56%. Four copies stand on the die, so the outline
+sets their cost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - area (um2)
+     - count
+     - total (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 1,404.5
+     - 16
+     - 22,471.7
+   * - ``fakeram7_256x32``
+     - 8.36 x 42.00
+     - 351.1
+     - 4
+     - 1,404.5
+   * - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 702.2
+     - 2
+     - 1,404.5
+   * - total
+     -
+     -
+     - 22
+     - 25,280.6
+
+With the 50,000 planned instances at about 0.17 um2 each (8,300 um2), cells
+and macros take about 33,600 um2, and 56% of the core gives about 60,000 um2.
+At 1.4:1 that is a core of about 290 x 207 um. The outline is provisional.
+Trial runs size the core from the synthesized area plus 15%, and the core is
+fixed at RTL freeze from the routed cell area of the first full pass. The
+fixed outline is recorded in the run records.
+
+Macro rows
+~~~~~~~~~~
+
+The data flows from west to east. The input stage and the vertical filter sit
+on the west side next to the decoder pins. The four transpose bank pairs stand
+in a row along the north edge in the middle of the core, about 100 um of
+macros. Each macro has its signal pins on one long side on M4. Along that side
+the read data lies at one end (0 to 37 um of the 256x128 macro), the write
+data in the middle and the address, enables and clock at the other end (78 to
+84 um). The two macros of a bank face each other across a 10 um pin channel,
+which carries only wires, and the four channels open south onto the arbiter
+and the read select below the row, next to the horizontal filter. The
+horizontal filter and the output stage lie east of the row, by the SAO pins.
+
+The twelve slot macros stand along the south edge in six facing pairs, and the
+two overflow macros are stacked against the east edge with their pins facing
+west, about 217 um of macros in all. The packer and unpacker sit in the band
+above them and below the transpose row. With both rows 84 um tall, this band
+is about 39 um high in a 207 um core before halos.
+
+Macros lie flush with the core edge and on the placement grid, with halos and
+channels sized from the congestion map. Cells stay out of channels narrower
+than 14 um. Signals are routed on M2 to M7.
+
+Pins
+~~~~
+
+Every port is registered next to its pins. The pin counts follow from the port
+list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interfaces
+     - pins
+   * - west
+     - decoder input
+     - 194
+   * - east (base)
+     - SAO output
+     - 178
+   * - south
+     - spill (82), fill (82), AXI4-Lite (107), clock, phase, reset and scan (36)
+     - 307
+   * - north (base)
+     - none
+     - 0
+   * - north, east half (ECO)
+     - SAO output
+     - 178
+
+The decoder pins have about 1.07 um each along the 207 um west edge, and still
+about 0.63 um (13 M4 tracks) if they keep clear of the 84 um south row. The
+south pins have about 0.94 um each along 290 um and reach their port registers
+over the slot macros on M5 and M7, which the macros leave free. The order of
+the pins along each edge is set by the floorplan script.
+
+ECO provisions
+~~~~~~~~~~~~~~
+
+The north edge east of the transpose row stays free of macros, with the output
+stage below it, so that SAO pins moved to the east half of the north edge reach
+the same output registers. The 178 pins then have about 0.8 um each on the
+145 um half edge. The decoder input registers sit at the west edge with room
+for 455 ps of input delay, and the SAO output registers are placed so that
+480 ps from the north edge can be met by moving or cloning them.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps that also cover the macros' M4
+supply pins, M7 straps that join them to an M8 and M9 mesh, and M9 straps that
+are the block's supply pins. For static IR analysis each rail is fed at points
+on its M9 straps that stand for the die's bumps, on a 50 um grid for each rail,
+with the VDD and VSS grids offset by 25 um. A 290 x 207 um core has about 6 x 4
+feed points per rail.
+
+The limit is a static drop of 3% on each rail. The macros count 2.5 mW for
+each 256x128 and 1.0 mW for each smaller one at full load, 46 mW in all, and
+the cells are counted from the workload run's activity. The macro rows carry
+most of this load, so the drop under them is watched. The measured drop is
+recorded in the run records.
+
+
+Timing
+------
+
+Corners and margins
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - setup corner
+     - SS, 0.63 V, 100 C
+   * - hold corners
+     - SS, and FF (0.77 V, 0 C)
+   * - derate on cells and wires
+     - 5% early and late
+   * - derate on macros
+     - 10% (typical view only)
+   * - uncertainty
+     - 27 ps setup, 8 ps hold
+   * - SLVT share
+     - at most 32% of instances
+   * - port drive and load
+     - ``BUFx4_ASAP7_75t_R``, 5 fF
+
+The macros have typical timing views only (218 ps clock to data, 50 ps setup
+and hold), so every figure that rests on a macro path is an estimate. After
+the setup uncertainty, 882 ps of the 909 ps period remain for a path.
+
+Port budgets
+~~~~~~~~~~~~
+
+A budget is the external delay on the far side of the port. It counts from the
+mean clock arrival at the port registers. The block keeps the rest of the
+period for the port register and its wire to the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external budget (ps)
+     - left in the block (ps)
+   * - decoder input
+     - ``clk``
+     - 365 in and out (ECO: 455 in)
+     - 517 (ECO: 427 in)
+   * - SAO output
+     - ``clk``
+     - 365 in and out (ECO: 480 out)
+     - 517 (ECO: 402 out)
+   * - spill and fill
+     - ``clk``
+     - 410
+     - 472
+   * - AXI4-Lite
+     - ``clk_axi``
+     - 820 of 1,818
+     - 971
+   * - ``axi_phase``, ``rst_n``, scan
+     - ``clk``
+     - 40% of the period, 364
+     - 518
+   * - every port in shift mode
+     - ``clk``
+     - 40% of 10 ns
+     - 5,973
+
+Transpose read
+~~~~~~~~~~~~~~
+
+The first of two single-cycle paths that the architecture fixes runs from the
+bank macro's clock through its read data and the 4:1 select into the
+horizontal filter's input register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - estimate (ps)
+   * - macro clock to data, 218 ps with 10% derate
+     - 240
+   * - wire from the farthest bank pins to the select
+     - 40 to 50
+   * - 4:1 select with its select registered
+     - 45 to 55
+   * - register setup
+     - 25
+   * - total, of 882
+     - 350 to 370
+
+Arbiter path
+~~~~~~~~~~~~
+
+The second runs from the request registers through the bank compare and the
+grant to the enables and addresses of the macros. It is the tighter of the two.
+The macro inputs need hold buffers at every corner, because a register that
+drives a macro pin directly misses the macro's 50 ps hold at FF, and those
+buffers lie on the long path too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - estimate (ps)
+   * - register clock to output
+     - 100
+   * - bank number, compare and grant
+     - 230 to 260
+   * - address and enable select
+     - 80
+   * - wire and fanout to the two macros of a bank
+     - 80
+   * - hold buffers at the macro inputs
+     - 175 to 225
+   * - macro setup, 50 ps with 10% derate
+     - 55
+   * - total, of 882
+     - 720 to 800
+
+The arbiter is therefore placed at the control-pin ends of the banks. Every
+other long path is pipelined in the RTL. Both paths are reported in the run
+records.
+
+
+Verification plan
+-----------------
+
+A Python reference model filters whole pictures in the standard's order and
+writes the expected output stream with its tags. It generates the test cases in
+``tests/cases/``, each with the block stream, the picture settings, the
+expected SAO stream and the list of tails in the order in which they enter the
+overflow path. The self-checking testbench is written from this specification
+and the interface specification and compares every SAO transfer in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - content
+     - purpose
+   * - ``basic``
+     - two 192x128 pictures, mixed content, random strengths, QPs, offsets and
+       disable flags
+     - ordinary stream, backpressure on every port, register access
+   * - ``tall``
+     - one 200x1080 picture
+     - partial CTB column and partial last CTB row
+   * - ``b2b``
+     - back-to-back pictures of 192x192, 320x64, 64x64, 136x72 and 72x200
+       with different chroma QP offsets
+     - configuration queue, free-running CTB count, SAO held off at a picture
+       end
+   * - ``spill``
+     - a 2048x128 picture of noise, then a 64x64 picture
+     - more than 512 tails in a CTB row, spill and fill order
+   * - ``flat``
+     - a 2048x128 picture of flat coloured areas
+     - no tail at all
+   * - ``errors``
+     - a 128x128 picture with one block missing, a 128x64 picture, three
+       blocks without a start flag, then a 64x64 picture
+     - filler blocks, dropped blocks, sticky bits
+   * - ``workload``
+     - a 1024x256 picture (64 CTBs)
+     - throughput and activity for power
+   * - ``small``
+     - one 64x64 picture
+     - short runs and resets
+
+Each reset is tested alone in mid-traffic (``+test=reset_core`` and
+``+test=reset_axi``), with a transfer on every port in the first cycle after
+the reset ends. ``+test=spill`` also gives a core reset while tails are
+outside and checks that the stale fills are dropped. The workload run
+(``+test=workload``) prints ``FIGURE ctb_cycles``.
+
+Two Murphi models check protocols before their RTL is written. The transpose
+protocol model checks the ownership rules, the write queue and the arbiter cycle
+by cycle. The spill and fill protocol model checks the order of tails, the
+epoch and the fill checks. Their documents state what each model covers and
+leaves out, and each counterexample they gave becomes a testbench run.
+
+A scan shift simulation runs through every chain, and a short four-state
+simulation shows that no control output is unknown after reset. The sign-off
+command checks the testbench on the RTL and the netlists, coverage and mutants,
+equivalence, timing in both modes, the electrical and physical checks and the
+static IR drop. Its results are recorded in the run records.
