@@ -387,16 +387,37 @@ Timing).
 Bank address map
 ~~~~~~~~~~~~~~~~
 
-The word address of each half, column area and block within a bank is given
-by the design of the transpose buffer.
+Each bank pair holds its blocks at the same word address in both macros. The
+address is built from the block's position, the CTB count's parity h (halves)
+or the count modulo 4, a (column areas), and c, which is 0 for Cb and 1 for Cr.
 
-.. table:: Bank address map
+.. list-table:: Bank address map
+   :header-rows: 1
 
-   +--------------+---------------+-----------------------------------+
-   | words        | region        | word within the region            |
-   +==============+===============+===================================+
-   |              |               |                                   |
-   +--------------+---------------+-----------------------------------+
+   * - region
+     - address bits 7 to 0
+     - words
+   * - luma, half h
+     - 0, h, by[3:0], bx[3:2]
+     - 0 to 127
+   * - chroma, half h
+     - 1, 0, h, c, by[2:0], bx[2]
+     - 128 to 191
+   * - luma held column, area a
+     - 1, 1, 0, a, 0, by[3:2]
+     - 192 to 223
+   * - chroma held column, area a
+     - 1, 1, 0, a, 1, c, by[2]
+     - 192 to 223
+   * - unused
+     - 1, 1, 1, any
+     - 224 to 255
+
+Because the bank is (bx + by) mod 4, bx[1:0] follows from the bank and by, so
+the map is free of conflicts. A read-back always finds its block in bank
+(by + 3) mod 4, because only the held column of a full-width CTB (bx = 15 for
+luma, 7 for chroma) is read back. The map uses 224 of the 256 words of a bank,
+of which at most 208 hold live blocks.
 
 
 Edge-parameter store
