@@ -112,7 +112,9 @@ tails that do not fit on chip. It has these obligations:
   that do not fit the 512 entries on chip. At 64 bits each that is 163,840
   bits (20 KiB) for each copy of the block.
 * After a core reset it may still return tails of the old epoch, which the
-  block drops. The epoch has 3 bits, so such tails must be returned or
+  block drops. When both resets are asserted together it discards every tail
+  of the block, because the epoch is then cleared. The two resets must overlap
+  by at least one cycle at power-up, or the epoch is unknown. The epoch has 3 bits, so such tails must be returned or
   discarded before seven further core resets.
 
 At most 24 tails leave and 24 return for each CTB. At 8Kp120 this is about

@@ -418,9 +418,14 @@ The block reads the epoch and the group of a fill from ``fill_index``.
      - Zero.
 
 ``spill_valid`` rises when a tail must leave, either because the overflow
-queue is full or because earlier tails are still outside. ``fill_ready`` is
-high whenever the overflow queue has a free entry and the core is not in
-reset, also when no tail is outside. At most one tail leaves and one returns
+queue is full or because earlier tails are still outside. Fills enter a
+two-entry fill buffer, and ``fill_ready`` is high whenever that buffer has room
+and the core is not in reset, also when no tail is outside. A fill of another
+epoch is dropped from the buffer at once, even while the overflow queue is
+full, so stale tails never wait for an entry. A fill of the current epoch
+waits in the buffer for a free entry, and ``fill_ready`` stays low while the
+buffer is full. It can also drop for one cycle when a queue write waits for a
+prefetch read of the same overflow macro. At most one tail leaves and one returns
 for each group, which is at most 24 each way for a CTB.
 
 

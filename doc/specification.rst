@@ -553,8 +553,13 @@ Tails enter the overflow path in group order as groups are written. A tail goes
 into the queue only when no tail is outside and the queue has a free entry.
 Otherwise it leaves through the spill port with its spill index. While any tail
 is outside, every new tail is spilled too, so the order is kept. Spilled tails
-come back in the same order through the fill port into freed entries. The
-unpacker waits while the tail it needs is outside.
+come back in the same order through the fill port, pass a two-entry fill
+buffer and enter freed entries. The fill buffer takes a fill whenever it has
+room and drops a fill of another epoch at once. Waiting for a free entry
+before taking any fill deadlocks after a core reset: the external memory can be
+full of stale tails while the new row fills the queue, so neither the stale
+tails nor the next spill can move. The unpacker waits while the tail it needs
+is outside.
 
 The spill index carries the group index, the parity of the CTB row whose rows
 are stored, and a 3-bit epoch. The epoch advances by one at every core reset
