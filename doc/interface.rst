@@ -413,7 +413,9 @@ The block reads the epoch and the group of a fill from ``fill_index``.
    * - 42:0
      - Tail, coded bits 170:128 of the group, zero above the code length.
    * - 58:43
-     - The spill index again.
+     - The spill index again. A fill of the current epoch whose bits 58:43
+       differ from ``fill_index``, or whose bits 63:59 are not zero, sets the
+       fill-error bit in ``STATUS``, and its tail is used as given.
    * - 63:59
      - Zero.
 

@@ -28,10 +28,7 @@ module sb_line_store (
 
   input  logic         fill_valid,
   output logic         fill_ready,
-  // verilator lint_off UNUSEDSIGNAL
-  // the copy of the index in the upper data bits is not used
   input  logic [63:0]  fill_data,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic [15:0]  fill_index,
 
   output logic         evt_fill_error,
@@ -208,6 +205,8 @@ module sb_line_store (
   logic             fill_accept;
   logic             fill_head_valid;
   logic [58:0]      fill_head;
+  logic [1:0]       fill_copy_bad;
+  logic             fill_head_bad;
   logic             fill_stale;
   logic             fill_unexpected;
   logic             fill_push;
@@ -219,6 +218,7 @@ module sb_line_store (
   for (genvar e = 0; e < 2; e++) begin : g_fill
     logic        entry_clk;
     logic [58:0] entry;
+    logic        copy_bad;
 
     sb_clock_gate u_entry_gate (
       .clk     (clk),
@@ -229,13 +229,16 @@ module sb_line_store (
 
     always_ff @(posedge entry_clk) begin
       entry <= {fill_index, fill_data[42:0]};
+      copy_bad <= (fill_data[58:43] != fill_index) || (fill_data[63:59] != 5'd0);
     end
 
     assign fill_entry[e] = entry;
+    assign fill_copy_bad[e] = copy_bad;
   end
 
   assign fill_head_valid = fill_count != 2'd0;
   assign fill_head = fill_entry[fill_read];
+  assign fill_head_bad = fill_copy_bad[fill_read];
   assign fill_stale = fill_head[58:56] != epoch;
   assign fill_unexpected = !fill_stale && outside_zero;
   assign fill_push = fill_head_valid && !fill_stale && !outside_zero;
@@ -555,6 +558,7 @@ module sb_line_store (
       evt_fill_error <= 1'b0;
     end else begin
       evt_fill_error <= (fill_head_valid && fill_unexpected)
+                      || (fill_pop && !fill_stale && fill_head_bad)
                       || check_missing
                       || (check_valid && (check_index != check_group));
     end

@@ -163,6 +163,7 @@ module tb_line_store;
   int    fills = 0;
   int    stale_fills = 0;
   bit    corrupt_next = 1'b0;
+  bit    corrupt_copy = 1'b0;
 
   // groups, order and expected data of the current picture
   logic [11:0]  groups[$];
@@ -267,7 +268,12 @@ module tb_line_store;
       end
       if (corrupt_next) begin
         spill_sample.index[0] = !spill_sample.index[0];
+        spill_sample.data[43] = !spill_sample.data[43];
         corrupt_next = 1'b0;
+      end
+      if (corrupt_copy) begin
+        spill_sample.data[43] = !spill_sample.data[43];
+        corrupt_copy = 1'b0;
       end
       memory.push_back(spill_sample);
     end
@@ -631,6 +637,20 @@ module tb_line_store;
     report("index error");
     if (error_events != 1) begin
       fail("a fill with another group's index did not give exactly one fill error");
+    end
+
+    // a returned tail whose index disagrees with its copy in the data
+    drain_memory();
+    clear_counts();
+    start_picture(32, 3);
+    while (spills < 20) begin
+      @(negedge clk);
+    end
+    corrupt_copy = 1'b1;
+    wait_picture(400000, "copy error");
+    report("copy error");
+    if (error_events != 1) begin
+      fail("a fill whose index copy differs did not give exactly one fill error");
     end
     pace = 0;
 
