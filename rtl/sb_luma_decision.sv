@@ -21,30 +21,33 @@ module sb_luma_decision (
     .gclk    (gclk)
   );
 
-  // stage 1: signed differences of lines 0 and 3
+  // stage 1: outer pairs and signed differences of lines 0 and 3
+  // the second differences are finished in stage 2, because a three-input sum from the line inputs is too slow here
   logic [1:0][7:0][9:0] sample;
 
   assign sample[0] = line0;
   assign sample[1] = line3;
 
-  logic [1:0][11:0] curve_p;
-  logic [1:0][11:0] curve_q;
+  logic [1:0][10:0] pair_p;
+  logic [1:0][10:0] pair_q;
   logic [1:0][10:0] step_p;
   logic [1:0][10:0] step_q;
   logic [1:0][10:0] step_edge;
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      curve_p[i] = 12'(sample[i][1]) - (12'(sample[i][2]) << 1) + 12'(sample[i][3]);
-      curve_q[i] = 12'(sample[i][6]) - (12'(sample[i][5]) << 1) + 12'(sample[i][4]);
+      pair_p[i] = 11'(sample[i][1]) + 11'(sample[i][3]);
+      pair_q[i] = 11'(sample[i][6]) + 11'(sample[i][4]);
       step_p[i] = 11'(sample[i][0]) - 11'(sample[i][3]);
       step_q[i] = 11'(sample[i][4]) - 11'(sample[i][7]);
       step_edge[i] = 11'(sample[i][3]) - 11'(sample[i][4]);
     end
   end
 
-  logic [1:0][11:0] curve_p_1;
-  logic [1:0][11:0] curve_q_1;
+  logic [1:0][10:0] pair_p_1;
+  logic [1:0][10:0] pair_q_1;
+  logic [1:0][9:0]  middle_p_1;
+  logic [1:0][9:0]  middle_q_1;
   logic [1:0][10:0] step_p_1;
   logic [1:0][10:0] step_q_1;
   logic [1:0][10:0] step_edge_1;
@@ -53,8 +56,10 @@ module sb_luma_decision (
   logic                    filter_edge_1;
 
   always_ff @(posedge gclk) begin
-    curve_p_1 <= curve_p;
-    curve_q_1 <= curve_q;
+    pair_p_1 <= pair_p;
+    pair_q_1 <= pair_q;
+    middle_p_1 <= {sample[1][2], sample[0][2]};
+    middle_q_1 <= {sample[1][5], sample[0][5]};
     step_p_1 <= step_p;
     step_q_1 <= step_q;
     step_edge_1 <= step_edge;
@@ -64,6 +69,8 @@ module sb_luma_decision (
   end
 
   // stage 2: magnitudes and thresholds
+  logic [1:0][11:0] curve_p;
+  logic [1:0][11:0] curve_q;
   logic [1:0][10:0] activity_p;
   logic [1:0][10:0] activity_q;
   logic [1:0][10:0] flat_sum;
@@ -73,8 +80,10 @@ module sb_luma_decision (
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      activity_p[i] = curve_p_1[i][11] ? 11'(-curve_p_1[i]) : 11'(curve_p_1[i]);
-      activity_q[i] = curve_q_1[i][11] ? 11'(-curve_q_1[i]) : 11'(curve_q_1[i]);
+      curve_p[i] = 12'(pair_p_1[i]) - (12'(middle_p_1[i]) << 1);
+      curve_q[i] = 12'(pair_q_1[i]) - (12'(middle_q_1[i]) << 1);
+      activity_p[i] = curve_p[i][11] ? 11'(-curve_p[i]) : 11'(curve_p[i]);
+      activity_q[i] = curve_q[i][11] ? 11'(-curve_q[i]) : 11'(curve_q[i]);
       flat_sum[i] = (step_p_1[i][10] ? 11'(-step_p_1[i]) : 11'(step_p_1[i]))
                   + (step_q_1[i][10] ? 11'(-step_q_1[i]) : 11'(step_q_1[i]));
       edge_step[i] = step_edge_1[i][10] ? 10'(-step_edge_1[i]) : 10'(step_edge_1[i]);

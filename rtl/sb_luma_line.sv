@@ -66,8 +66,9 @@ module sb_luma_line (
   );
 
   // stage 1: normal-filter delta in carry-save form
-  // the sum 9*(q0 - p0) - 3*(q1 - p1) + 8 is only compressed here, because a carry
-  // chain from the line input does not fit the stage; each negated term adds 1 to the constant
+  // the sum 9*(q0 - p0) - 3*(q1 - p1) + 8 is only compressed to two words here, because a
+  // carry chain from the line input does not fit the stage. The constant 12 holds the 8 of
+  // the filter and the 1 that each of the four inverted terms needs.
   logic [15:0] p0_wide;
   logic [15:0] p1_wide;
   logic [15:0] q0_wide;
@@ -123,14 +124,15 @@ module sb_luma_line (
   assign q2 = 16'(line_1[69:60]);
   assign q3 = 16'(line_1[79:70]);
 
-  // the delta thresholds are compared on the carry-save pair, in parallel with its sum
+  // delta is compared with -tc, tc and 10 * tc (scaled by 16) on the carry-save pair, in
+  // parallel with the carry chain that resolves it
   logic signed [15:0] delta_sum;
   logic signed [15:0] tc_16;
   logic signed [15:0] tc_160;
-  logic signed [15:0] above_tc;
-  logic signed [15:0] below_tc;
-  logic signed [15:0] below_limit;
-  logic signed [15:0] above_limit;
+  logic               above_tc;
+  logic               below_tc;
+  logic               below_limit;
+  logic               above_limit;
   logic signed [11:0] delta;
   logic signed [11:0] delta_clipped;
 
@@ -138,15 +140,15 @@ module sb_luma_line (
   assign delta = 12'(delta_sum >>> 4);
   assign tc_16 = 16'(tc_1) <<< 4;
   assign tc_160 = (16'(tc_1) <<< 7) + (16'(tc_1) <<< 5);
-  assign above_tc = delta_sum_1 + delta_carry_1 - tc_16 - 16'sd16;
-  assign below_tc = delta_sum_1 + delta_carry_1 + tc_16;
-  assign below_limit = delta_sum_1 + delta_carry_1 - tc_160;
-  assign above_limit = delta_sum_1 + delta_carry_1 + tc_160 - 16'sd16;
+  assign above_tc = $signed(delta_sum_1 + delta_carry_1 - tc_16 - 16'sd16) >= 16'sd0;
+  assign below_tc = $signed(delta_sum_1 + delta_carry_1 + tc_16) < 16'sd0;
+  assign below_limit = $signed(delta_sum_1 + delta_carry_1 - tc_160) < 16'sd0;
+  assign above_limit = $signed(delta_sum_1 + delta_carry_1 + tc_160 - 16'sd16) >= 16'sd0;
 
   always_comb begin
-    if (!above_tc[15]) begin
+    if (above_tc) begin
       delta_clipped = 12'(tc_1);
-    end else if (below_tc[15]) begin
+    end else if (below_tc) begin
       delta_clipped = -12'(tc_1);
     end else begin
       delta_clipped = delta;
@@ -179,6 +181,8 @@ module sb_luma_line (
 
   assign side_p_base = 11'((p2 + p0 + 16'sd1) >>> 1) + 11'(p1);
   assign side_q_base = 11'((q2 + q0 + 16'sd1) >>> 1) + 11'(q1);
+
+  // p1 and q1 bounds, clamped to the sample range in place of the final clip
   assign tc_half = tc_1[6:1];
   assign side_p_low = 11'(line_1[29:20]) - 11'(tc_half);
   assign side_p_high = 11'(line_1[29:20]) + 11'(tc_half);
@@ -205,7 +209,7 @@ module sb_luma_line (
   always_ff @(posedge gclk) begin
     line_2 <= line_1;
     tc_2 <= tc_1;
-    normal_2 <= below_limit[15] && !above_limit[15];
+    normal_2 <= below_limit && above_limit;
     delta_2 <= delta_clipped;
     side_p_base_2 <= side_p_base;
     side_q_base_2 <= side_q_base;
