@@ -34,7 +34,7 @@ model: $(addprefix $(MODEL_DIR)/,$(MURPHI_MODELS))
 
 # testbench through the sign-off command
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/bench
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants

@@ -1,0 +1,90 @@
+DESIGN_TOP ?= saddleback
+DESIGN_RESULTS ?= build/saddleback
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIGNOFF_CONFIG ?= signoff/saddleback.toml
+SIGNOFF_EARLY_OUT ?= build/signoff/saddleback.early
+LAYOUT_PICTURE ?= doc/layout.png
+
+R := $(DESIGN_RESULTS)
+FLOW_COMMON = flow/settings.tcl flow/checks.tcl flow/libraries.tcl constraints/func.sdc
+LAYOUT_STAGES = floorplan power_grid taps scan_swap global_place detail_place
+
+# a stamp holds the hash of a stage's inputs and command and is rewritten only when that hash
+# changes, so a stage is redone when the content of its inputs changes and never for a date alone.
+content_stamp = @mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo '$(1) $(TOOL_VERSIONS)'; } | sha256sum > $@.new && \
+	if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+
+timed = @mkdir -p $(R)/logs $(R)/reports && start=$$(date +%s) && \
+	{ $(2) > $(R)/logs/$(1).log 2>&1 || { tail -n 30 $(R)/logs/$(1).log; exit 1; }; } && \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(R)/stage_times.txt
+
+layout_stage = RESULTS_DIR=$(R) REPORTS_DIR=$(R)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
+	FLOW_THREADS=$(FLOW_THREADS) $(LAYOUT_RUN) flow/$(1).tcl
+
+.PHONY: synth floorplan power_grid taps scan_swap global_place detail_place placed equivalence \
+	early_signoff check_floorplan layout_picture ci_flow FORCE
+
+synth: $(R)/synth.v
+$(LAYOUT_STAGES): %: $(R)/%.odb
+placed: $(R)/detail_place.odb
+
+# synthesis
+$(R)/synth.stamp: $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
+	$(call content_stamp,$(SYNTH_RUN) $(DESIGN_TOP) $(RTL_FILES))
+
+$(R)/synth.v: $(R)/synth.stamp
+	$(call timed,synth,$(SYNTH_RUN) $(R) $(DESIGN_TOP) constraints/func.sdc $(RTL_FILES))
+
+# layout stages
+$(R)/floorplan.stamp: $(R)/synth.v flow/floorplan.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp,$(call layout_stage,floorplan))
+
+$(R)/power_grid.stamp: $(R)/floorplan.odb flow/power_grid.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp,$(call layout_stage,power_grid))
+
+$(R)/taps.stamp: $(R)/power_grid.odb flow/taps.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp,$(call layout_stage,taps))
+
+$(R)/scan_swap.stamp: $(R)/taps.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp,$(call layout_stage,scan_swap))
+
+$(R)/global_place.stamp: $(R)/scan_swap.odb flow/global_place.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp,$(call layout_stage,global_place))
+
+$(R)/detail_place.stamp: $(R)/global_place.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp,$(call layout_stage,detail_place))
+
+$(R)/%.odb: $(R)/%.stamp
+	$(call timed,$*,$(call layout_stage,$*))
+
+$(R)/placed.def $(R)/placed.v: $(R)/detail_place.odb
+
+# equivalence of the placed netlist with the RTL, scan held off
+$(R)/equivalence.stamp: $(R)/placed.v $(RTL_FILES) FORCE
+	$(call content_stamp,$(EQUIVALENCE_RUN))
+
+$(R)/equivalence.pass: $(R)/equivalence.stamp
+	$(call timed,equivalence,$(EQUIVALENCE_RUN) $(R) $(DESIGN_TOP) $(R)/placed.v $(RTL_FILES))
+	@touch $@
+
+equivalence: $(R)/equivalence.pass
+
+# constraints and taps on the placed design
+early_signoff: $(R)/placed.def
+	$(call timed,early_signoff,signoff run $(SIGNOFF_CONFIG) --early $(R)/placed.def --out $(SIGNOFF_EARLY_OUT) -j $(FLOW_THREADS))
+	@grep -h "^SIGNOFF" $(R)/logs/early_signoff.log
+
+check_floorplan: $(R)/placed.def
+	python3 scripts/check_floorplan.py --results $(R) --settings flow/settings.tcl
+
+layout_picture: $(R)/placed.def
+	$(call timed,layout_picture,QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(R) PLATFORM_DIR=$(PLATFORM_DIR) \
+		PICTURE=$(LAYOUT_PICTURE) openroad -exit flow/picture.tcl)
+
+ci_flow:
+	@rm -f $(R)/stage_times.txt
+	$(MAKE) --no-print-directory placed
+	$(MAKE) --no-print-directory check_floorplan
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory early_signoff
+	@cat $(R)/stage_times.txt

@@ -1,0 +1,60 @@
+set design_top saddleback
+set results_dir $::env(RESULTS_DIR)
+set reports_dir $::env(REPORTS_DIR)
+set sdc_func constraints/func.sdc
+set sram_masters {fakeram_256x128 fakeram7_256x32 fakeram_256x64}
+set site_name asap7sc7p5t
+set_thread_count $::env(FLOW_THREADS)
+
+# floorplan
+set frozen_core {}
+set core_utilization 0.56
+set core_aspect 1.4
+set cell_growth 0.15
+set core_margin 2.16
+set macro_halo 2.0
+set min_cell_channel 14.0
+set min_pin_channel 6.0
+set transpose_channel 10.0
+set edge_pin_keepout 4.0
+
+# pins
+set horizontal_pin_layer M4
+set vertical_pin_layer M5
+set signal_layers M2-M7
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m5_offset 0.300
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set m6_offset 0.513
+set m7_width 0.544
+set m7_pitch 21.6
+set m7_offset 3.0
+set m8_width 1.6
+set m8_pitch 25.0
+set m8_offset 5.0
+set m9_width 1.6
+set bump_pitch 50.0
+set bump_offset 12.5
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# scan
+set scan_chains 16
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_out_buffer BUFx2_ASAP7_75t_R
+
+# placement
+set place_density 0.60
+set max_fanout 24
+set max_slvt_share 0.32

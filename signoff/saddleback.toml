@@ -1,0 +1,99 @@
+include = "signoff/saddleback.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/saddleback/synth.v"
+def = "build/saddleback/final.def"
+gds = "build/saddleback/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# one feed point per bump, 50 um apart on each rail, VSS offset by 25 um
+[power]
+sources.VDD = [
+    ["M9", 114.660, 114.660],
+    ["M9", 114.660, 14.660],
+    ["M9", 114.660, 164.660],
+    ["M9", 114.660, 214.660],
+    ["M9", 114.660, 64.660],
+    ["M9", 14.660, 114.660],
+    ["M9", 14.660, 14.660],
+    ["M9", 14.660, 164.660],
+    ["M9", 14.660, 214.660],
+    ["M9", 14.660, 64.660],
+    ["M9", 164.660, 114.660],
+    ["M9", 164.660, 14.660],
+    ["M9", 164.660, 164.660],
+    ["M9", 164.660, 214.660],
+    ["M9", 164.660, 64.660],
+    ["M9", 214.660, 114.660],
+    ["M9", 214.660, 14.660],
+    ["M9", 214.660, 164.660],
+    ["M9", 214.660, 214.660],
+    ["M9", 214.660, 64.660],
+    ["M9", 264.660, 114.660],
+    ["M9", 264.660, 14.660],
+    ["M9", 264.660, 164.660],
+    ["M9", 264.660, 214.660],
+    ["M9", 264.660, 64.660],
+    ["M9", 314.660, 114.660],
+    ["M9", 314.660, 14.660],
+    ["M9", 314.660, 164.660],
+    ["M9", 314.660, 214.660],
+    ["M9", 314.660, 64.660],
+    ["M9", 64.660, 114.660],
+    ["M9", 64.660, 14.660],
+    ["M9", 64.660, 164.660],
+    ["M9", 64.660, 214.660],
+    ["M9", 64.660, 64.660],
+]
+sources.VSS = [
+    ["M9", 139.660, 139.660],
+    ["M9", 139.660, 189.660],
+    ["M9", 139.660, 39.660],
+    ["M9", 139.660, 89.660],
+    ["M9", 189.660, 139.660],
+    ["M9", 189.660, 189.660],
+    ["M9", 189.660, 39.660],
+    ["M9", 189.660, 89.660],
+    ["M9", 239.660, 139.660],
+    ["M9", 239.660, 189.660],
+    ["M9", 239.660, 39.660],
+    ["M9", 239.660, 89.660],
+    ["M9", 289.660, 139.660],
+    ["M9", 289.660, 189.660],
+    ["M9", 289.660, 39.660],
+    ["M9", 289.660, 89.660],
+    ["M9", 39.660, 139.660],
+    ["M9", 39.660, 189.660],
+    ["M9", 39.660, 39.660],
+    ["M9", 39.660, 89.660],
+    ["M9", 89.660, 139.660],
+    ["M9", 89.660, 189.660],
+    ["M9", 89.660, 39.660],
+    ["M9", 89.660, 89.660],
+]
