@@ -1,5 +1,5 @@
 module saddleback #(
-  parameter int LINES = 4
+  parameter int LINES = 2
 ) (
   input  logic         clk,
   input  logic         axi_phase,
