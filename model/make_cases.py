@@ -205,11 +205,41 @@ def flat_picture(rng, width, height):
         area += 1
 
     # a band of another colour in the lower CTB row, which writes no groups
-    band = slice(96, 112)
-    picture.planes[LUMA][band, :] = 100
-    picture.planes[1][48:56, :] = 800
+    picture.planes[LUMA][height - 4:, :] = 100
+    picture.planes[1][height // 2 - 2:, :] = 800
     random_fields(rng, picture, qp_range=(22, 30), wide_qp=0.0, tc_offsets=False)
+    add_single_steps(picture, 40)
     return picture
+
+
+def step_block(count, position, level):
+    return np.array([level if index < position else level - 1 for index in range(count)]).reshape(-1, 4)
+
+
+def disable_region(picture, block_row, block_column):
+    picture.fields[LUMA]["disable"][block_row & ~1:(block_row | 1) + 1, block_column & ~1:(block_column | 1) + 1] = 1
+
+
+def add_single_steps(picture, ctb_x):
+    """Groups of the first CTB row whose only nonzero residual is a step of -1, one for each residual.
+
+    Luma steps take the bottom blocks of CTB ctb_x and chroma steps those of the next two CTBs. Their
+    regions have filtering disabled, so the groups keep the steps.
+    """
+    luma = picture.planes[LUMA]
+    for position in range(1, 16):
+        bx = 16 * ctb_x + position - 1
+        luma[60:64, 4 * bx:4 * bx + 4] = step_block(16, position, luma[60, 4 * bx])
+        disable_region(picture, 15, bx)
+
+    chroma_positions = [position for position in range(1, 16) if position != 8]
+    for index, position in enumerate(chroma_positions):
+        cbx = 8 * (ctb_x + 1) + index
+        component = 1 if position < 8 else 2
+        plane = picture.planes[component]
+        plane[30:32, 4 * cbx:4 * cbx + 4] = step_block(8, position % 8, plane[30, 4 * cbx])
+        disable_region(picture, 15, 2 * cbx)
+    copy_chroma_fields(picture)
 
 
 def errors_pictures(rng):
@@ -282,9 +312,32 @@ def case_spill():
     return plain_case([noisy, mixed_picture(rng, 64, 64)])
 
 
+def case_spill_hold():
+    """The first CTB row leaves 516 tails, enough to fill the overflow queue and its two-entry prefetch
+    buffer, the spill register and its skid.
+
+    The groups written after the last tail are flat and have filtering disabled, so they have no tail.
+    """
+    rng = np.random.default_rng(109)
+    noisy = stream.empty_picture(1408, 72)
+    noisy.planes = noise_planes(rng, 1408, 72)
+    random_fields(rng, noisy)
+    written = [column for column in stream.window_columns(noisy) if column[3] == 0]
+    for component, bx, _, _, _, _ in written[516:]:
+        if component == LUMA:
+            noisy.planes[LUMA][60:64, 4 * bx:4 * bx + 4] = 512
+            disable_region(noisy, 15, bx)
+        else:
+            for plane in noisy.planes[1:]:
+                plane[30:32, 4 * bx:4 * bx + 4] = 512
+            disable_region(noisy, 15, 2 * bx)
+    copy_chroma_fields(noisy)
+    return plain_case([noisy])
+
+
 def case_flat():
     rng = np.random.default_rng(106)
-    return plain_case([flat_picture(rng, 2048, 128)])
+    return plain_case([flat_picture(rng, 8192, 72)])
 
 
 def case_errors():
@@ -318,6 +371,7 @@ CASES = {
     "tall": case_tall,
     "b2b": case_b2b,
     "spill": case_spill,
+    "spill_hold": case_spill_hold,
     "flat": case_flat,
     "errors": case_errors,
     "workload": case_workload,
@@ -366,6 +420,8 @@ def write_case(name, directory):
     # the cases that exist for the overflow path must show it
     if name == "spill" and most <= 512:
         raise RuntimeError(f"spill: only {most} tails in one CTB row")
+    if name == "spill_hold" and len(tails) != 516:
+        raise RuntimeError(f"spill_hold: {len(tails)} tails, 516 expected")
     if name == "flat" and tails:
         raise RuntimeError(f"flat: {len(tails)} tails")
     sizes = " ".join(f"{picture.width}x{picture.height}" for picture in pictures)

@@ -1132,6 +1132,8 @@ module saddleback_tb;
   task automatic run_spill();
     logic [2:0] epoch_before;
     logic [2:0] epoch_after;
+    longint spill_before;
+    int row_end;
 
     // core reset while tails are outside
     sao_ready_percent = 90;
@@ -1195,7 +1197,43 @@ module saddleback_tb;
     write_register(ADDR_STATUS, 32'h4);
     expect_register(ADDR_STATUS, 32'd0, "STATUS after clearing bit 2");
     axi_unlock();
+
+    // The queue and its prefetch buffer take 514 tails, and the last two tails of the first CTB row
+    // wait at the held spill port in its register and skid. The groups after them have no tail, so the
+    // row must still be written and sent to SAO.
+    spill_ready_percent = 0;
+    spill_before = spill_total;
+    start_case("spill_hold");
+    row_end = first_row_end();
+    progress_cycle = cycle;
+    while (sao_next < row_end) begin
+      wait_control();
+      if (cycle - progress_cycle > idle_limit) begin
+        fatal($sformatf("case spill_hold: stalled at SAO block %0d of the first CTB row's %0d with the spill port held",
+                        sao_next, row_end));
+      end
+    end
+    if (spill_valid !== 1'b1 || spill_total != spill_before) begin
+      report_error($sformatf("case spill_hold: spill_valid %b and %0d spills at the end of the first CTB row",
+                             spill_valid, spill_total - spill_before));
+    end
+    spill_ready_percent = 80;
+    wait_case_done();
+    expect_status(32'd0, "STATUS after the spill port was held");
   endtask
+
+  // the first CTB row ends with its flush window
+  function automatic int first_row_end();
+    int index;
+    index = 0;
+    while (index < expected_count && !expected[index][166]) begin
+      index++;
+    end
+    while (index < expected_count && expected[index][166]) begin
+      index++;
+    end
+    return index;
+  endfunction
 
   task automatic return_fill(input logic [15:0] index, input logic [63:0] data);
     fill_queue_index[fill_tail] = index;
@@ -1364,6 +1402,12 @@ module saddleback_tb;
     fill_latency_span = 200;
     start_case(traffic_case);
     wait_case_done();
+
+    // group reads and writes meet on one slot macro only in pictures of three or more CTB rows
+    if (traffic_case != "tall") begin
+      start_case("tall");
+      wait_case_done();
+    end
     expect_status(32'd0, "STATUS after backpressure");
   endtask
 

@@ -2,10 +2,13 @@ import shutil
 import sys
 from pathlib import Path
 
+import numpy as np
 import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "model"))
 
+import deblock  # noqa: E402
+import group_code  # noqa: E402
 import make_cases  # noqa: E402
 
 CASES = make_cases.CASES_DIRECTORY
@@ -42,6 +45,31 @@ def test_overflow_cases():
     parities = [int(line, 16) >> 76 & 1 for line in lines("spill", "tails.hex")]
     assert parities.count(0) > 512
     assert lines("flat", "tails.hex") == []
+    assert len(lines("spill_hold", "tails.hex")) == 516
+
+
+def test_flat_case_reaches_every_slot_macro():
+    width = int(lines("flat", "pictures.hex")[0][:4], 16)
+    assert width == 8192
+
+
+def test_flat_case_has_a_single_step_at_every_residual():
+    picture = make_cases.flat_picture(np.random.default_rng(106), 8192, 72)
+    vertical, _ = deblock.deblock_picture(picture.planes, picture.fields, picture.beta_offset, picture.tc_offset,
+                                          picture.chroma_qp_offsets)
+    found = set()
+    for bx in range(8192 // 4):
+        samples, _, _ = make_cases.stream.luma_group(picture, vertical, bx, 0)
+        steps = [i for i in range(1, 16) if group_code.signed_residual(samples[i], samples[i - 1]) != 0]
+        if len(steps) == 1:
+            found.add(("luma", steps[0]))
+    for cbx in range(8192 // 8):
+        samples, _, _ = make_cases.stream.chroma_group(picture, vertical, cbx, 0)
+        steps = [i for i in range(1, 16) if i != 8 and group_code.signed_residual(samples[i], samples[i - 1]) != 0]
+        if len(steps) == 1:
+            found.add(("chroma", steps[0]))
+    assert {("luma", i) for i in range(1, 16)} <= found
+    assert {("chroma", i) for i in range(1, 16) if i != 8} <= found
 
 
 def test_errors_case_has_filler_and_drops():
