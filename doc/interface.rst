@@ -420,7 +420,10 @@ The block reads the epoch and the group of a fill from ``fill_index``.
      - Zero.
 
 ``spill_valid`` rises when a tail must leave, either because the overflow
-queue is full or because earlier tails are still outside. Fills enter a
+queue is full or because earlier tails are still outside. The queue holds 514
+tails before it spills, its 512 entries and a two-entry prefetch buffer. While
+the spill port is held off, groups without a tail still pass, and the line
+store stops only at the next group that has a tail. Fills enter a
 two-entry fill buffer, and ``fill_ready`` is high whenever that buffer has room
 and the core is not in reset, also when no tail is outside. A fill of another
 epoch is dropped from the buffer at once, even while the overflow queue is

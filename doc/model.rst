@@ -195,11 +195,19 @@ twenty has its disable flag set. The slice offsets vary per CTB.
      - 768
      - 768 tails in one CTB row against 512 overflow entries
    * - ``flat``
-     - 2048x128 of flat coloured areas
-     - 24,576
-     - 25,088
+     - 8192x72 of flat coloured areas, with single one-code steps at every
+       residual position
+     - 55,296
+     - 57,344
      - 0
-     - flat colours, Cb 400 and Cr 620 among them, must not spill
+     - flat colours, Cb 400 and Cr 620 among them, must not spill; every slot
+       macro and every residual width bit
+   * - ``spill_hold``
+     - 1408x72, first CTB row noisy, then flat groups
+     - 9,504
+     - 9,856
+     - 516
+     - overflow queue full, spill port held off
    * - ``errors``
      - 128x128 with one block missing, 128x64, three blocks without a start
        flag, 64x64

@@ -192,5 +192,8 @@ Left out
 The model has one component, so the change from luma to chroma inside a CTB
 and the Cb and Cr interleaving of the chroma columns are not modelled. Partial
 CTBs, the edge-parameter store, the data path and the reset are left out. The
-vertical filter's pipeline is reduced to its order of requests, so read-backs
-never overtake writes that are still inside the filter.
+banks' write registers belong to the data path. They add no latency, so in the
+design as in the model a granted write reaches its bank at the end of the
+cycle of its grant. The vertical filter's pipeline is reduced to its order of
+requests, so read-backs never overtake writes that are still inside the
+filter.

@@ -360,6 +360,34 @@ entry, and the mark moves to the older entry when the younger leaves first.
 No two queued writes address the same block, because rule 3 holds the rewrite
 of a held block back until its first write has left.
 
+Write path
+~~~~~~~~~~
+
+A queued block stays in one of eight slot registers from the cycle it is
+pushed to the cycle it is written, with its bank address and a tag. The order
+list holds only the bank, the slot and the last-write mark of each entry, and
+only the order list shifts when writes leave.
+
+Each bank has a write register of 168 bits (the block and its address) that
+always holds the oldest queued block of that bank. The macros take their write
+data and write address from it, so the grants never reach the write data. A
+grant to a bank only enables the load of the bank's next block. That block is
+the bank's second queued block, whose slot the bank also keeps in flops, or
+else a block pushed in the same cycle. The slot of the third queued block is
+found from the order list and becomes the new second. The oldest entry of a
+bank is always the one that the arbiter can grant, because the younger of the
+two oldest entries is tried only when its bank differs from the older one's.
+
+The write registers add no latency. A granted block is written to its bank at
+the end of the cycle of its grant, so the queue's ready, rule 3 and
+``ctb_written`` follow the grants directly and need no term for a write in
+flight.
+
+Rule 3 compares the tag of every occupied slot with the read-back request.
+The tag holds the held flag, the CTB count modulo 4, the component and the
+block row (9 bits), so the compare takes the request fields straight from the
+vertical filter's registers, without the bank address map.
+
 The depth of eight follows from the arrival and drain rates. In a luma block
 row the vertical filter writes 17 blocks for 16 that arrive (the held block is
 written twice), and in a chroma row 9 for 8, in pairs every second cycle.
@@ -899,6 +927,13 @@ buffers lie on the long path too.
    * - total, of 882
      - 720 to 800
 
+Only the read and read-back addresses and the enables pass through the compare
+and the grant. Write data and write addresses come from the banks' write
+registers (see Write path). A bank's chip enable is formed from the read, the
+read-back grant and the banks of the two oldest queue entries, which gives the
+same enable as the write grants would, so the write grants reach only the write
+enables.
+
 The arbiter is therefore placed at the control-pin ends of the banks. Every
 other long path is pipelined in the RTL. Both paths are reported in the run
 records.
@@ -936,8 +971,13 @@ and the interface specification and compares every SAO transfer in order.
      - a 2048x128 picture of noise, then a 64x64 picture
      - more than 512 tails in a CTB row, spill and fill order
    * - ``flat``
-     - a 2048x128 picture of flat coloured areas
-     - no tail at all
+     - an 8192x72 picture of flat coloured areas, with groups that hold a
+       single one-code step at every residual position
+     - no tail at all, every slot macro written, every residual width bit
+   * - ``spill_hold``
+     - a 1408x72 picture whose first CTB row leaves 516 tails, then flat
+       groups
+     - a group without a tail passes while the spill port is held off
    * - ``errors``
      - a 128x128 picture with one block missing, a 128x64 picture, three
        blocks without a start flag, then a 64x64 picture
@@ -952,7 +992,9 @@ and the interface specification and compares every SAO transfer in order.
 Each reset is tested alone in mid-traffic (``+test=reset_core`` and
 ``+test=reset_axi``), with a transfer on every port in the first cycle after
 the reset ends. ``+test=spill`` also gives a core reset while tails are
-outside and checks that the stale fills are dropped. The workload run
+outside and checks that the stale fills are dropped, and then holds the spill
+port off on ``spill_hold``. ``+test=backpressure`` also runs ``tall``, where
+group writes meet group reads on one slot macro. The workload run
 (``+test=workload``) prints ``FIGURE ctb_cycles``.
 
 Two Murphi models check protocols before their RTL is written. The transpose
