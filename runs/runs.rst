@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slacks are at the
+slow corner (SS, 0.63 V, 100 C) with 5% derates and 27 ps of setup
+uncertainty; before the clock tree the clocks are ideal and the wires
+estimated. Area is the placed standard-cell and macro area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 1
+     - 1586889
+     - synthesis, ``LINES`` 4 and 2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 37,585 (``LINES`` 4)
+     - ``001_first_synthesis.rst``
+   * - 2
+     - 1586889
+     - detailed placement, ``LINES`` 4
+     - +3.5
+     - 0
+     - -5.3
+     - n/a
+     - n/a
+     - n/a
+     - ``002_placement.rst``
+   * - 3
+     - e915494
+     - detailed placement, ``LINES`` 2
+     - -87.0
+     - -114.7
+     - -5.2
+     - n/a
+     - n/a
+     - 39,386
+     - ``002_placement.rst``
