@@ -95,18 +95,23 @@ module sb_transpose (
   // write queue
   logic [1:0]         offer_lane;
   logic [1:0]         write_grant;
-  logic [7:0]         entry_valid;
-  logic [7:0][7:0]    entry_addr;
+  logic [3:0]         bank_write;
+  logic [1:0]         head_valid;
   logic [1:0][3:0]    head_bank;
-  logic [7:0][1:0]    entry_row;
-  logic [1:0][159:0]  head_data;
+  logic [7:0]         slot_queued;
+  logic [7:0][8:0]    slot_tag;
+  logic [3:0][159:0]  bank_data;
+  logic [3:0][7:0]    bank_addr;
   logic [1:0]         written_step;
 
-  logic [1:0][1:0]    lane_row;
+  logic [1:0][8:0]    lane_tag;
 
   assign offer_lane = wr_lane & {2{wr_valid}};
-  assign lane_row[0] = wr_by[0][1:0];
-  assign lane_row[1] = wr_by[1][1:0];
+
+  // a tag names a block within the buffer, and only held blocks are ever compared
+  for (genvar i = 0; i < 2; i++) begin : g_lane_tag
+    assign lane_tag[i] = {wr_held[i], wr_ctb[i][1:0], wr_comp[i], wr_by[i]};
+  end
 
   sb_write_queue u_write_queue (
     .clk          (clk),
@@ -116,27 +121,33 @@ module sb_transpose (
     .push_data    (wr_data),
     .push_addr    (lane_addr),
     .push_bank    (lane_bank),
-    .push_row     (lane_row),
+    .push_tag     (lane_tag),
     .push_last    (wr_last),
     .ready        (wr_ready),
     .grant        (write_grant),
-    .entry_valid  (entry_valid),
-    .entry_addr   (entry_addr),
+    .bank_write   (bank_write),
+    .head_valid   (head_valid),
     .head_bank    (head_bank),
-    .entry_row    (entry_row),
-    .head_data    (head_data),
+    .slot_queued  (slot_queued),
+    .slot_tag     (slot_tag),
+    .bank_data    (bank_data),
+    .bank_addr    (bank_addr),
     .written_step (written_step)
   );
 
   // rule 3: a queued or incoming write of the block holds the read-back
+  logic [8:0] back_tag;
   logic [7:0] queued_hit;
   logic [1:0] incoming_hit;
   logic       back_hazard;
 
+  // The compare takes the request fields straight from the vertical filter's registers, because
+  // the hazard feeds the grants to the macro enables.
+  assign back_tag = {1'b1, rb_ctb[1:0], rb_comp, rb_by};
+
   always_comb begin
-    // an area address and the low row bits name a held block, so no bank decode is needed here
-    for (int e = 0; e < 8; e++) begin
-      queued_hit[e] = entry_valid[e] && entry_addr[e] == back_addr && entry_row[e] == rb_by[1:0];
+    for (int s = 0; s < 8; s++) begin
+      queued_hit[s] = slot_queued[s] && slot_tag[s] == back_tag;
     end
     // any held write presented in the same cycle holds the read-back, which keeps the lane fields off this path
     for (int i = 0; i < 2; i++) begin
@@ -152,7 +163,6 @@ module sb_transpose (
   logic       back_grant;
   logic [3:0] bank_read;
   logic [3:0] bank_back;
-  logic [3:0] bank_write;
 
   sb_bank_arbiter u_bank_arbiter (
     .read_valid  (rd_valid),
@@ -160,7 +170,7 @@ module sb_transpose (
     .back_valid  (rb_valid),
     .back_hazard (back_hazard),
     .back_bank   (back_bank),
-    .entry_valid (entry_valid[1:0]),
+    .entry_valid (head_valid),
     .entry_bank  (head_bank),
     .back_grant  (back_grant),
     .write_grant (write_grant),
@@ -173,11 +183,11 @@ module sb_transpose (
 
   // bank pairs: bits 9:2 of the 16 samples in the wide macro, bits 1:0 in the narrow one
   logic [3:0][159:0] bank_rdata;
+  logic [3:0]        bank_pending;
+
+  assign bank_pending = (head_bank[0] & {4{head_valid[0]}}) | (head_bank[1] & {4{head_valid[1]}});
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic         older;
-    logic [7:0]   write_addr;
-    logic [159:0] write_data;
     logic [7:0]   addr;
     logic         ce;
     logic         we;
@@ -186,17 +196,15 @@ module sb_transpose (
     logic [127:0] upper_rdata;
     logic [31:0]  lower_rdata;
 
-    assign older = entry_valid[0] & head_bank[0][b];
-    assign write_addr = older ? entry_addr[0] : entry_addr[1];
-    assign write_data = older ? head_data[0] : head_data[1];
-
-    assign addr = bank_read[b] ? read_addr : (bank_back[b] ? back_addr : write_addr);
-    assign ce = bank_read[b] | bank_back[b] | bank_write[b];
+    assign addr = bank_read[b] ? read_addr : (bank_back[b] ? back_addr : bank_addr[b]);
+    // a bank that holds one of the two oldest writes is enabled whichever request takes it,
+    // which keeps the write grants off the enable
+    assign ce = bank_read[b] | bank_back[b] | bank_pending[b];
     assign we = bank_write[b];
 
     for (genvar s = 0; s < 16; s++) begin : g_sample
-      assign upper_wdata[8*s +: 8] = write_data[10*s + 2 +: 8];
-      assign lower_wdata[2*s +: 2] = write_data[10*s +: 2];
+      assign upper_wdata[8*s +: 8] = bank_data[b][10*s + 2 +: 8];
+      assign lower_wdata[2*s +: 2] = bank_data[b][10*s +: 2];
       assign bank_rdata[b][10*s +: 10] = {upper_rdata[8*s +: 8], lower_rdata[2*s +: 2]};
     end
 

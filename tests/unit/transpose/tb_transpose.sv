@@ -371,6 +371,60 @@ module tb_transpose;
     join
   endtask
 
+  // blocks of one bank wait behind reads and leave one a cycle through the bank's write registers
+  task automatic same_bank_writes();
+    int comp [2];
+    int bx [2];
+    int by [2];
+    bit held [2];
+    int ctb [2];
+    bit param [2];
+    logic [159:0] data [2];
+    int columns_written [5];
+    columns_written = '{0, 4, 8, 12, 1};
+    for (int x = 0; x < 16; x++) begin
+      expect_bs[key(13, 0, x, 0)] = 2'($urandom_range(2));
+    end
+    for (int x = 0; x < 8; x++) begin
+      region_qp[key(13, 0, x, 0)] = 8'($urandom_range(255));
+    end
+    comp = '{0, 0};
+    by = '{0, 0};
+    held = '{1'b0, 1'b0};
+    ctb = '{13, 13};
+    param = '{1'b1, 1'b1};
+    fork
+      begin
+        // bank 0 read for six cycles
+        for (int i = 0; i < 6; i++) begin
+          read_block(12, 0, 0, 0, 1'b0, 1'b1);
+        end
+      end
+      begin
+        for (int x = 0; x < 12; x += 4) begin
+          bx = '{x, x};
+          data[0] = random_block();
+          data[1] = random_block();
+          write_blocks(1, comp, bx, by, held, ctb, param, data, 1'b0);
+        end
+        // a pair that puts a fourth block behind bank 0 and one into the idle bank 1
+        bx = '{12, 1};
+        data[0] = random_block();
+        data[1] = random_block();
+        write_blocks(2, comp, bx, by, held, ctb, param, data, 1'b0);
+        if (dut.u_write_queue.count < 4'd4) begin
+          $display("ERROR: bank 0 writes did not wait in the queue");
+          errors++;
+        end
+      end
+    join
+    repeat (6) tick();
+    foreach (columns_written[i]) begin
+      read_block(13, 0, columns_written[i], 0, 1'b0);
+    end
+    repeat (4) tick();
+  endtask
+
   // horizontal filter side
   typedef struct {
     int ctb;
@@ -573,6 +627,7 @@ module tb_transpose;
     tick();
     directed = 1'b1;
     queued_read_back();
+    same_bank_writes();
     directed = 1'b0;
     repeat (4) tick();
 
