@@ -49,3 +49,13 @@ estimated. Area is the placed standard-cell and macro area.
      - n/a
      - 39,386
      - ``002_placement.rst``
+   * - 4
+     - fa4aee3
+     - detailed placement, ``LINES`` 2
+     - +32.0
+     - 0
+     - -4.3
+     - n/a
+     - n/a
+     - 39,900
+     - ``003_transpose_write_registers.rst``
