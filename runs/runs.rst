@@ -57,5 +57,5 @@ estimated. Area is the placed standard-cell and macro area.
      - -4.3
      - n/a
      - n/a
-     - 39,900
+     - 39,991
      - ``003_transpose_write_registers.rst``
