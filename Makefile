@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/checks.mk
 
 SIGNOFF_CONFIG ?= signoff/saddleback.toml
 MODEL_DIR = build/model
@@ -40,7 +41,7 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants
 
 # what CI runs
-ci: model-test bench ci_flow
+ci: model-test bench ci_flow own_checks_placed
 
 # every level to GDS and the whole sign-off
 signoff:

@@ -34,6 +34,29 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $swapped"
 
+# synthesis ties the test enable of the clock gates it infers low, which would stop their
+# registers in shift, so every gate's test enable joins scan_en
+set gates_opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  set old_net [$test_pin getNet]
+  if {$old_net eq $scan_enable} continue
+  $test_pin disconnect
+  $test_pin connect $scan_enable
+  incr gates_opened
+  if {$old_net ne "NULL" && [llength [$old_net getITerms]] <= 1} {
+    foreach iterm [$old_net getITerms] {
+      set driver [$iterm getInst]
+      if {[string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    odb::dbNet_destroy $old_net
+  }
+}
+puts "clock gates opened in shift: $gates_opened"
+
 global_connect
 check_supplies_floorplan
 

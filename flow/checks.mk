@@ -1,0 +1,18 @@
+OWN_CHECKS_OUT ?= build/ownchecks
+SIM_THREADS ?= 4
+export SIM_THREADS
+
+# each check runs even when one before it fails, so that every figure is printed
+own_checks_run = @status=0; \
+	python3 scripts/scan_shift_sim.py --results $(R) $(1) --out $(OWN_CHECKS_OUT)/$(2)/scan || status=1; \
+	python3 scripts/xprop_sim.py --results $(R) $(1) --out $(OWN_CHECKS_OUT)/$(2)/xprop || status=1; \
+	python3 scripts/check_targets.py --results $(R) $(1) || status=1; \
+	exit $$status
+
+.PHONY: own_checks own_checks_placed
+
+own_checks:
+	$(call own_checks_run,,final)
+
+own_checks_placed: $(R)/placed.def
+	$(call own_checks_run,--placed,placed)
