@@ -12,5 +12,6 @@ one HEVC Main 10 decoder core, built in ASAP7 for 1.1 GHz.
    model
    model_transpose
    model_spill_fill
+   verification
    design_review
    integration

@@ -202,6 +202,12 @@ twenty has its disable flag set. The slice offsets vary per CTB.
      - 0
      - flat colours, Cb 400 and Cr 620 among them, must not spill; every slot
        macro and every residual width bit
+   * - ``queue``
+     - 136x512, 200x384, 144x384, 72x384 of banded noise
+     - 21,504
+     - 21,642
+     - 0
+     - several queued writes for one transpose bank
    * - ``spill_hold``
      - 1408x72, first CTB row noisy, then flat groups
      - 9,504

@@ -974,6 +974,10 @@ and the interface specification and compares every SAO transfer in order.
      - an 8192x72 picture of flat coloured areas, with groups that hold a
        single one-code step at every residual position
      - no tail at all, every slot macro written, every residual width bit
+   * - ``queue``
+     - four pictures (136x512, 200x384, 144x384, 72x384) of noise in bands
+       that alternate by CTB row
+     - narrow last CTB columns that queue several writes for one bank
    * - ``spill_hold``
      - a 1408x72 picture whose first CTB row leaves 516 tails, then flat
        groups

@@ -212,6 +212,25 @@ def flat_picture(rng, width, height):
     return picture
 
 
+def banded_picture(rng, width, height):
+    """Noise of a few codes in two bands that alternate by CTB row, 448 and 576.
+
+    The vertical filter moves no sample out of its band, so bits 9:7 of every block that enters the
+    transpose buffer are 011 or 100, and a data bit that is lost or stuck on its way to a bank shows in
+    both senses.
+    """
+    picture = stream.empty_picture(width, height)
+    for component in COMPONENTS:
+        shift = int(component != LUMA)
+        rows, columns = height >> shift, width >> shift
+        spread = 16 if component == LUMA else 6
+        band = (np.arange(rows) // (stream.CTB_SIZE >> shift)) % 2
+        level = np.where(band == 0, 448, 576)[:, None]
+        picture.planes[component] = level + rng.integers(-spread, spread + 1, (rows, columns))
+    random_fields(rng, picture, wide_qp=0.0)
+    return picture
+
+
 def step_block(count, position, level):
     return np.array([level if index < position else level - 1 for index in range(count)]).reshape(-1, 4)
 
@@ -360,6 +379,21 @@ def case_errors():
     return transfers, configs
 
 
+def case_queue():
+    """Pictures whose last CTB column is 8 or 16 samples wide.
+
+    At full rate the held column of the narrow CTB backs up the transpose write queue, so that banks
+    load their second queued block from slots 3 and 4.
+    """
+    return plain_case(case_queue_pictures())
+
+
+def case_queue_pictures():
+    rng = np.random.default_rng(110)
+    sizes = ((136, 512), (200, 384), (144, 384), (72, 384))
+    return [banded_picture(rng, *size) for size in sizes]
+
+
 def case_workload():
     rng = np.random.default_rng(108)
     return plain_case([mixed_picture(rng, 1024, 256, 1, -1)])
@@ -374,6 +408,7 @@ CASES = {
     "spill_hold": case_spill_hold,
     "flat": case_flat,
     "errors": case_errors,
+    "queue": case_queue,
     "workload": case_workload,
 }
 

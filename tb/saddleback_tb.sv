@@ -1014,6 +1014,12 @@ module saddleback_tb;
     sao_ready_percent = 90;
     start_case("tall");
     wait_case_done();
+
+    // With SAO always ready, pictures whose last CTB column is narrow back up the transpose write
+    // queue, so that banks take their second queued block from the upper slots.
+    sao_ready_percent = 100;
+    start_case("queue");
+    wait_case_done();
     expect_status(32'd0, "STATUS after clean pictures");
   endtask
 

@@ -99,3 +99,13 @@ def test_check_finds_a_missing_line(tmp_path):
     path = tmp_path / "small" / "expected.hex"
     path.write_text("".join(path.read_text().splitlines(keepends=True)[:-1]))
     assert make_cases.check_case(tmp_path / "small")
+
+
+def test_queue_case_keeps_its_bands():
+    for picture in make_cases.case_queue_pictures():
+        vertical, _ = deblock.deblock_picture(picture.planes, picture.fields, picture.beta_offset,
+                                              picture.tc_offset, picture.chroma_qp_offsets)
+        for component, plane in enumerate(vertical):
+            rows = np.arange(plane.shape[0]) // (64 >> (component != deblock.LUMA))
+            band = np.where(rows % 2 == 0, 0b011, 0b100)[:, None]
+            assert np.array_equal(np.asarray(plane) >> 7, np.broadcast_to(band, plane.shape))

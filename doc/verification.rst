@@ -1,0 +1,257 @@
+Verification
+============
+
+Saddleback-DBF is verified against the reference model in ``model/``, which
+filters whole pictures in the order of ITU-T H.265, clause 8.7.2, and writes
+the expected SAO stream of every test case. The self-checking top-level
+testbench ``tb/saddleback_tb.sv`` drives the block only through its ports and
+compares every SAO transfer, tag and data, with the expected stream in order.
+Unit testbenches check the filters, the transpose buffer and the line store on
+their own, two Murphi models check the transpose and spill protocols, and a few
+scripts of the project cover what the sign-off command does not measure. The
+sign-off command runs the testbench on the RTL and on the netlists and judges
+its coverage and its mutants.
+
+
+Testbench
+---------
+
+The testbench holds an agent for each interface:
+
+- a decoder agent that writes ``PIC_SIZE`` and ``CHROMA_QP`` over AXI4-Lite
+  before every start-of-picture block and then offers the stream, with
+  optional random gaps,
+- an SAO checker that compares every transfer with ``expected.hex`` and reports
+  the differing samples and tag fields,
+- an external memory that checks every spill against ``tails.hex`` with the
+  current epoch and returns the tails through the fill port in spill order,
+  after a fixed or random latency,
+- an AXI4-Lite master that offers address and data together or in either
+  order, with slow response readies.
+
+Every run also checks that an output held by a low ready does not change, that
+no port completes a handshake while its logic is in reset, and that no control
+output is unknown once reset is over. A watchdog stops a run that exceeds its
+cycle budget or makes no progress for 20,000 cycles. Every run ends in
+``BENCH PASS`` or ``BENCH FAIL``.
+
+The runs are listed in ``design.json`` and selected with ``+test``. The twelve
+runs take about 15 s together on the RTL, against a budget of 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - run
+     - cases
+     - checks
+   * - ``+test=basic``
+     - ``basic``
+     - The ordinary stream with SAO ready 70% of the cycles, and ``STATUS``
+       clear afterwards.
+   * - ``+test=tall``
+     - ``tall``, ``queue``
+     - A partial CTB column and a partial last CTB row, then pictures whose
+       last CTB column is narrow, with SAO always ready, which back up the
+       transpose write queue.
+   * - ``+test=b2b``
+     - ``b2b``
+     - Back-to-back pictures of different sizes and chroma QP offsets, with
+       SAO held off for 300 cycles shortly before the end of every picture.
+   * - ``+test=reset_core``
+     - ``basic``, ``small``
+     - A core reset while a block is offered and SAO output is pending. The
+       registers keep their values, ``EPOCH`` advances by one, and the first
+       block of the next picture, offered through the reset, is taken in the
+       first cycle after it.
+   * - ``+test=reset_axi``
+     - ``basic``, ``small``
+     - An AXI reset during the second picture. A read offered in the first
+       cycle after the reset returns the reset value, every register reads its
+       reset value, and the pictures in flight finish with their own settings.
+   * - ``+test=spill``
+     - ``spill``, ``small``, ``spill_hold``
+     - A core reset with tails outside, stale fills dropped after it, fills of
+       another epoch and of the current epoch with no tail outside, and a first
+       CTB row that completes while the spill port is held off.
+   * - ``+test=flat``
+     - ``flat``
+     - Flat coloured areas, where any spill is an error.
+   * - ``+test=errors``
+     - ``errors``
+     - Filler blocks and dropped blocks, the two sticky bits and their
+       write-one-to-clear behaviour.
+   * - ``+test=regs``
+     - none
+     - Reset values, read-only and unmapped addresses, write strobes, the
+       clamping of ``PIC_SIZE``, address and data in either order, a read and a
+       write of one register in the same cycle, and the registers through a
+       core reset.
+   * - ``+test=backpressure``
+     - ``basic``, ``tall``
+     - Decoder gaps of 30%, SAO and spill ready half of the cycles, and fill
+       latencies of 1 to 200 cycles.
+   * - ``+test=workload``
+     - ``workload``
+     - The sustained workload. It prints ``FIGURE ctb_cycles``, the mean
+       number of cycles between the first blocks of successive CTBs, and the
+       start and end of the traffic for the power window.
+   * - ``+test=backpressure +case=spill +seed=2``
+     - ``spill``, ``tall``
+     - Backpressure on every port while tails spill and return.
+
+
+Test cases
+----------
+
+``python3 model/make_cases.py`` writes every case into ``tests/cases/`` with
+fixed seeds. The cases, their file formats and the checks of the generator are
+described in the reference model document. ``python3 -m pytest -q tests/model``
+checks the model and the cases, including that every case file can be derived
+again from its stream.
+
+The ``queue`` case holds four pictures (136x512, 200x384, 144x384 and 72x384)
+whose last CTB column is 8 or 16 samples wide. At full rate these pictures back
+up the transpose write queue to three or four entries, so that every bank at
+times loads its second queued block from slot 3 of the queue, and one bank also
+from slot 4. The samples are noise of a few codes around 448 and 576, in bands
+that alternate with the CTB row. The vertical filter moves no sample out of its
+band, so bits 9:7 of every block in the transpose buffer are 011 or 100, and a
+stuck bit among them shows in either sense. A model test holds the case to
+these bands.
+
+
+Unit testbenches
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - folder
+     - command
+     - checks
+   * - ``tests/unit/front``
+     - ``python3 tests/unit/front/run_arith.py``,
+       ``python3 tests/unit/front/run_front.py --scenario NAME``
+     - The shared filter arithmetic on random lines, and the input stage with
+       the vertical filter against a picture-level reference of the vertical
+       edges, with stream errors and random stalls.
+   * - ``tests/unit/transpose``
+     - ``tests/unit/transpose/run.sh``
+     - The transpose buffer on 60 CTBs for ten seeds and four mixes of idle
+       writes and reads, with the RTL's assertions on, and a paced run that
+       prints the cycles a CTB.
+   * - ``tests/unit/hfilter``
+     - ``python3 tests/unit/hfilter/run_test.py``
+     - The horizontal filter with the window walk and the group reader, on
+       generated transpose contents, and a corrupted expected stream that must
+       fail.
+   * - ``tests/unit/line_store``
+     - ``tb_line_store.sv`` with Verilator ``--binary``
+     - Every code width, full-speed reads behind writes, spill and fill with a
+       slow memory, core and AXI resets with tails outside, and the fill
+       errors.
+
+
+Protocol models
+---------------
+
+``make model`` checks the two Murphi models with Rumur outside CI. The
+transpose model checks the ownership rules, the write queue and the arbiter
+cycle by cycle, and the spill and fill model checks the order of tails, the
+epoch and the fill checks. Their own documents say what each model covers and
+leaves out. Each counterexample that they gave is a run of a testbench.
+
+
+Checks of the project
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - script
+     - checks
+   * - ``scripts/scan_shift_sim.py``
+     - Shifts a known pattern through each of the 16 scan chains of the
+       netlist and compares what comes out.
+   * - ``scripts/xprop_sim.py``
+     - Starts the netlist from unknown values, resets it, runs a few decoder
+       blocks and requires every control output to be known.
+   * - ``scripts/check_targets.py``
+     - Utilization, aspect ratio, SLVT share, routing layers and the other
+       targets of the specification that the sign-off command does not
+       measure.
+   * - ``scripts/check_floorplan.py``
+     - The placed design and the flow's settings against the floorplan and
+       scan targets: utilization, keep-outs, pin sides, macro orientation,
+       chains and routing layers.
+
+``make own_checks`` runs the first three on the final layout, and CI runs them
+on the placed design. CI also runs ``make check_floorplan`` after placement.
+
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures line and branch coverage of the RTL over all
+runs. It also draws 30 mutants over all modules and 20 more in control logic,
+inserts each alone into the elaborated design and runs the testbench on it. A
+mutant is caught when some run fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - bar
+     - result
+   * - line coverage
+     - 90%
+     - 99.1% (1,694 of 1,710)
+   * - branch coverage
+     - 90%
+     - 98.0% (645 of 658)
+   * - mutants caught
+     - 85%
+     - 93.3% (28 of 30)
+   * - control mutants caught
+     - 70%
+     - 95% (19 of 20)
+
+The mutant figures are those of one draw. Every mutant that survives gets a
+better test. A mutant that cannot change the behaviour at any port is argued
+below instead, and the design is not changed to remove one.
+
+
+Mutants argued equivalent
+-------------------------
+
+``sb_chroma_line``, ``delta_sum_1[3]`` stuck at 0 in ``below_tc``
+   The lower clip of the chroma delta compares ``delta_sum_1 +
+   delta_carry_1 + 8 tc`` with 0. The mutant lowers the sum D by 8 in this
+   compare only, so it can change the outcome only when -8 tc <= D < 8 - 8 tc,
+   where the true delta, D >> 3, is exactly -tc. The mutant then selects the
+   clipped value -tc, which is the same delta. The upper compare is not true
+   in that range, and D lies between -5,111 and 5,119, so the 14-bit sums never
+   wrap. A SAT proof of the first two stages of the filter line, original
+   against mutant, found no input that tells them apart.
+
+``sb_info_fifo``, ``count[1]`` stuck at 0 in ``out_valid``
+   The mutant drops ``out_valid`` only while the CTB information FIFO holds two
+   entries. The vertical filter pushes the entry of CTB k with the last block
+   of CTB k, and by rule 1 it took the first block of CTB k only after window
+   W(k-2) was complete. The group reader is then free and takes the entry of
+   CTB k-1 within a few cycles, long before the 384 or more cycles that the
+   blocks of CTB k take. The FIFO therefore never holds more than one entry.
+   A count of its entries over every testbench run found at most one.
+
+``sb_line_store``, ``lr_ready`` stuck at 1
+   ``lr_ready`` is used only together with ``lr_valid``. The group reader issues
+   a group read only while fewer than four are outstanding, counted from the
+   request to the use of the returned group. The line store counts requests
+   from acceptance to issue to its unpacker, which is never more. While a
+   request waits at the port, the line store therefore holds at most three,
+   and ``lr_ready`` is 1. A trace of every testbench run found no cycle with
+   ``lr_valid`` high and ``lr_ready`` low.
