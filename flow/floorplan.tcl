@@ -39,7 +39,8 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+set macro_step [expr {$row_height * $macro_grid_rows}]
+set core_height [expr {$macro_step * round($core_area / $core_width / $macro_step)}]
 
 # until RTL freeze the core follows the synthesized area; from then on frozen_core holds its width
 # and height, sized from the routed cell area.
@@ -101,12 +102,12 @@ set macro_places {}
 # west pairs with the upper-bits macro outside and the east pairs mirrored, so that all four
 # channels open south onto the arbiter and read select below the row.
 set pair_width [expr {$upper_width + $transpose_channel + $lower_width}]
-set x [snap [expr {$core_lx + ($core_width - 4 * $pair_width) / 2}] $core_lx $site_width]
+set x [snap [expr {$core_lx + ($core_width - 4 * $pair_width - 3 * $macro_spacing) / 2}] $core_lx $site_width]
 for {set bank 0} {$bank < 4} {incr bank} {
   set upper [lindex $transpose_upper $bank]
   set lower [lindex $transpose_lower $bank]
-  set upper_y [snap [expr {$core_uy - $upper_height}] $core_ly $row_height]
-  set lower_y [snap [expr {$core_uy - $lower_height}] $core_ly $row_height]
+  set upper_y [snap [expr {$core_uy - $upper_height}] $core_ly $macro_step]
+  set lower_y [snap [expr {$core_uy - $lower_height}] $core_ly $macro_step]
   set channel_x [snap_up [expr {$x + ($bank < 2 ? $upper_width : $lower_width)}] $core_lx $site_width]
   set far_x [snap_up [expr {$channel_x + $transpose_channel}] $core_lx $site_width]
   if {$bank < 2} {
@@ -114,13 +115,13 @@ for {set bank 0} {$bank < 4} {incr bank} {
   } else {
     lappend macro_places $lower $x $lower_y MY $upper $far_x $upper_y R0
   }
-  set x [snap_up [expr {$far_x + ($bank < 2 ? $lower_width : $upper_width)}] $core_lx $site_width]
+  set x [snap_up [expr {$far_x + ($bank < 2 ? $lower_width : $upper_width) + $macro_spacing}] $core_lx $site_width]
 }
 
 # line store along the south edge, from the west core edge to the east one: six facing pairs of
 # slot macros, then the two overflow macros stacked against the east edge, their pins facing west.
 set macro_span [expr {12 * $slot_width + $overflow_width}]
-set slot_channel [expr {floor(($core_width - $macro_span - 13 * $site_width) / 7 / $site_width) * $site_width}]
+set slot_channel [expr {floor(($core_width - $macro_span - 5 * $macro_spacing - 13 * $site_width) / 7 / $site_width) * $site_width}]
 if {$slot_channel < $min_pin_channel} {
   error "the core is [format %.2f $core_width] um wide: the south row leaves [format %.2f $slot_channel] um pin channels"
 }
@@ -129,11 +130,11 @@ for {set pair 0} {$pair < 6} {incr pair} {
   lappend macro_places [lindex $line_slots [expr {2 * $pair}]] $x $core_ly MY
   set x [snap_up [expr {$x + $slot_width + $slot_channel}] $core_lx $site_width]
   lappend macro_places [lindex $line_slots [expr {2 * $pair + 1}]] $x $core_ly R0
-  set x [snap_up [expr {$x + $slot_width}] $core_lx $site_width]
+  set x [snap_up [expr {$x + $slot_width + $macro_spacing}] $core_lx $site_width]
 }
 set x [snap [expr {$core_ux - $overflow_width}] $core_lx $site_width]
 lappend macro_places [lindex $line_overflow 0] $x $core_ly R0
-lappend macro_places [lindex $line_overflow 1] $x [snap_up [expr {$core_ly + $overflow_height}] $core_ly $row_height] R0
+lappend macro_places [lindex $line_overflow 1] $x [snap_up [expr {$core_ly + $overflow_height}] $core_ly $macro_step] R0
 
 foreach {name x y orient} $macro_places {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact

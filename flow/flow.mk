@@ -7,7 +7,9 @@ LAYOUT_PICTURE ?= doc/layout.png
 
 R := $(DESIGN_RESULTS)
 FLOW_COMMON = flow/settings.tcl flow/checks.tcl flow/libraries.tcl constraints/func.sdc
-LAYOUT_STAGES = floorplan power_grid taps scan_swap global_place detail_place
+LAYOUT_STAGES = floorplan power_grid taps scan_swap global_place detail_place cts global_route detail_route
+SRAM_MASTERS = fakeram_256x128 fakeram7_256x32 fakeram_256x64
+CELL_VTS = R L SL
 
 # a stamp holds the hash of a stage's inputs and command and is rewritten only when that hash
 # changes, so a stage is redone when the content of its inputs changes and never for a date alone.
@@ -19,10 +21,10 @@ timed = @mkdir -p $(R)/logs $(R)/reports && start=$$(date +%s) && \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(R)/stage_times.txt
 
 layout_stage = RESULTS_DIR=$(R) REPORTS_DIR=$(R)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_THREADS=$(FLOW_THREADS) $(LAYOUT_RUN) flow/$(1).tcl
+	FLOW_THREADS=$(FLOW_THREADS) $(LAYOUT_HOOKS) $(LAYOUT_RUN) flow/$(1).tcl
 
 .PHONY: synth floorplan power_grid taps scan_swap global_place detail_place placed equivalence \
-	early_signoff check_floorplan layout_picture ci_flow FORCE
+	early_signoff check_floorplan layout_picture ci_flow cts global_route detail_route routed gds layout FORCE
 
 synth: $(R)/synth.v
 $(LAYOUT_STAGES): %: $(R)/%.odb
@@ -54,10 +56,38 @@ $(R)/global_place.stamp: $(R)/scan_swap.odb flow/global_place.tcl $(FLOW_COMMON)
 $(R)/detail_place.stamp: $(R)/global_place.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE
 	$(call content_stamp,$(call layout_stage,detail_place))
 
+$(R)/cts.stamp: $(R)/detail_place.odb flow/cts.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp,$(call layout_stage,cts))
+
+$(R)/global_route.stamp: $(R)/cts.odb flow/global_route.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp,$(call layout_stage,global_route))
+
+$(R)/detail_route.stamp: $(R)/global_route.odb flow/detail_route.tcl tools/post_route.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp,$(call layout_stage,detail_route))
+
 $(R)/%.odb: $(R)/%.stamp
 	$(call timed,$*,$(call layout_stage,$*))
 
 $(R)/placed.def $(R)/placed.v: $(R)/detail_place.odb
+$(R)/final.def $(R)/final.v: $(R)/detail_route.odb
+
+# GDS: the routed DEF streamed with the cells' layouts; the SRAMs have no layout and stay black boxes
+GDS_MERGE = python3 scripts/merge_gds.py --def $(R)/final.def --top $(DESIGN_TOP) \
+	--tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(CELL_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	      $(foreach macro,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	--gds $(foreach vt,$(CELL_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	--allow-empty 'fakeram.*' --out $(R)/final.gds
+
+$(R)/gds.stamp: $(R)/final.def scripts/merge_gds.py FORCE
+	$(call content_stamp,$(GDS_MERGE))
+
+$(R)/final.gds: $(R)/gds.stamp
+	$(call timed,gds,$(GDS_MERGE))
+
+routed: $(R)/detail_route.odb
+gds: $(R)/final.gds
+layout: $(R)/final.def $(R)/final.gds
 
 # equivalence of the placed netlist with the RTL, scan held off
 $(R)/equivalence.stamp: $(R)/placed.v $(RTL_FILES) FORCE

@@ -17,6 +17,11 @@ set min_cell_channel 14.0
 set min_pin_channel 6.0
 set transpose_channel 10.0
 set edge_pin_keepout 4.0
+# Macros stand on a grid of eight rows (2.16 um), which is also a whole number of M4 tracks
+# (0.048 um), so that their M4 pins lie on tracks and the router can reach them.
+set macro_grid_rows 8
+# back-to-back macros keep the wide-metal spacing between their full-size obstructions
+set macro_spacing 0.216
 
 # pins
 set horizontal_pin_layer M4
@@ -58,3 +63,21 @@ set scan_out_buffer BUFx2_ASAP7_75t_R
 set place_density 0.60
 set max_fanout 24
 set max_slvt_share 0.32
+
+# port buffers and clock tree
+set port_buffer BUFx2_ASAP7_75t_R
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_sink_cluster 24
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set setup_margin 5
+set hold_margin 5
+
+# routing
+set global_route_layers M2-M7
+set global_route_adjustment 0.3
+set route_setup_limit 20
+set antenna_margin 10
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

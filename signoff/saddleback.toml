@@ -32,6 +32,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface specification's section Registers states"
+
+[[allow]]
+what = "unread_input"
+names = ["dec_side[21]", "dec_side[22]", "dec_side[23]", "dec_side[24]", "dec_side[25]", "dec_side[26]",
+         "dec_side[27]", "dec_side[28]", "dec_side[29]", "dec_side[30]", "dec_side[31]"]
+reason = "side-band bits 31 to 21 are reserved and ignored, as the interface specification's section Decoder side band states"
+
 # one feed point per bump, 50 um apart on each rail, VSS offset by 25 um
 [power]
 sources.VDD = [

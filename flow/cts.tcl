@@ -1,0 +1,100 @@
+source flow/settings.tcl
+source flow/checks.tcl
+set read_layout_views 0
+set timing_corners {SS FF}
+source flow/libraries.tcl
+read_db $results_dir/detail_place.odb
+read_constraints $sdc_func
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* DHL* DLL* ICG*}
+
+# Ports that meet logic get a buffer at their pin, so that each port switches exactly one buffer
+# whatever the logic behind it. Repairs keep these buffers.
+set block [ord::get_db_block]
+set port_master [[ord::get_db] findMaster $port_buffer]
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_sources} continue
+  set pins [$net getITerms]
+  if {![llength [lmap iterm $pins {
+    if {[regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+    set iterm
+  }]]} continue
+  set index [llength $port_buffers]
+  set inner [odb::dbNet_create $block port_net_$index]
+  set buffer [odb::dbInst_create $block $port_master port_buffer_$index]
+  foreach iterm $pins {
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {min(max([$box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax])}] \
+      [expr {min(max([$box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax])}]
+  $buffer setPlacementStatus PLACED
+  lappend port_buffers [$buffer getName]
+}
+puts "port buffers: [llength $port_buffers]"
+global_connect
+detailed_placement
+if {[llength $port_buffers]} {
+  set_dont_touch [get_cells $port_buffers]
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster
+
+# The SRAM clock pins stay on the register tree, which balances them with the registers. The
+# transpose macros have theirs at the north core edge, far from any row, so every leaf buffer
+# that drives a macro is raised to the strongest tree buffer.
+set strong_buffer [[ord::get_db] findMaster $clock_root_buffer]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] swapMaster $strong_buffer
+    }
+  }
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+read_tree_constraints $sdc_func
+
+# timing repair after the tree
+unset_dont_use $hold_cells
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+check_macros
+global_connect
+check_supplies
+
+# clock report by clock and corner
+estimate_parasitics -placement
+report_clock_arrivals $reports_dir/cts_clocks.rpt
+report_clock_latency > $reports_dir/cts_latency.rpt
+report_clock_skew > $reports_dir/cts_skew.rpt
+report_cts -out_file $reports_dir/cts_tree.rpt
+
+report_checks -path_delay max -group_path_count 5 -fields {slew cap input_pins fanout} > $reports_dir/cts_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 > $reports_dir/cts_hold_paths.rpt
+report_corner_slacks $reports_dir/cts_timing.rpt $timing_corners
+
+write_db $results_dir/cts.odb
