@@ -218,7 +218,7 @@ module sb_line_store (
   for (genvar e = 0; e < 2; e++) begin : g_fill
     logic        entry_clk;
     logic [58:0] entry;
-    logic        copy_bad;
+    logic [20:0] copy;
 
     sb_clock_gate u_entry_gate (
       .clk     (clk),
@@ -229,11 +229,12 @@ module sb_line_store (
 
     always_ff @(posedge entry_clk) begin
       entry <= {fill_index, fill_data[42:0]};
-      copy_bad <= (fill_data[58:43] != fill_index) || (fill_data[63:59] != 5'd0);
+      copy <= fill_data[63:43];
     end
 
+    // the index copy is compared after the port register
     assign fill_entry[e] = entry;
-    assign fill_copy_bad[e] = copy_bad;
+    assign fill_copy_bad[e] = (copy[15:0] != entry[58:43]) || (copy[20:16] != 5'd0);
   end
 
   assign fill_head_valid = fill_count != 2'd0;

@@ -206,6 +206,9 @@ def check(results, settings_path, lef_dir):
     halo = number(settings, "macro_halo")
     min_channel = number(settings, "min_cell_channel")
     min_pin_channel = number(settings, "min_pin_channel")
+
+    # macros stand on a grid of whole M4 tracks, so a macro is flush within one step of it
+    macro_step = number(settings, "macro_grid_rows") * row_height
     if len(macros) != 22:
         faults.append(f"{len(macros)} macros, not 22")
     for name, (master, status, orient, box) in macros.items():
@@ -220,7 +223,7 @@ def check(results, settings_path, lef_dir):
         if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
             faults.append(f"macro {name} lies outside the core")
         if "u_transpose" in name:
-            if core[3] - box[3] > row_height + 1e-6:
+            if core[3] - box[3] > macro_step + 1e-6:
                 faults.append(f"transpose macro {name} is not flush with the north edge")
         elif "u_line_store" in name:
             if master == "fakeram_256x64":

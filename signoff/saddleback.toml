@@ -1,10 +1,13 @@
 include = "signoff/saddleback.limits.toml"
 design = "design.json"
 
+[vars]
+results = "build/saddleback"
+
 [files]
-synth = "build/saddleback/synth.v"
-def = "build/saddleback/final.def"
-gds = "build/saddleback/final.gds"
+synth = "$results/synth.v"
+def = "$results/final.def"
+gds = "$results/final.gds"
 
 [[mode]]
 name = "func"
