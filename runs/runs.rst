@@ -59,3 +59,13 @@ estimated. Area is the placed standard-cell and macro area.
      - n/a
      - 39,991
      - ``003_transpose_write_registers.rst``
+   * - 5
+     - fa4aee3 (RTL), stages of c219d9a
+     - whole sign-off on the routed layout
+     - +29.7
+     - 0
+     - +3.5 (FF)
+     - 0
+     - 0
+     - 40,855
+     - ``004_first_full_pass.rst``
