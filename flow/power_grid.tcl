@@ -9,8 +9,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# bumps sit on a 50 um grid for each rail, with VSS offset by half a pitch, so the M9 straps of the
-# two rails alternate at half the bump pitch and each bump lands on a strap of its own rail.
+# bumps sit on a 50 um grid for each rail, with VSS offset by half a pitch. The M9 pitch divides the
+# bump pitch an odd number of times, so the straps of the two rails alternate and each bump lands on
+# a strap of its own rail.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -18,8 +19,8 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch \
-    -spacing [expr {$bump_pitch / 2 - $m9_width}] -offset $bump_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
+    -spacing [expr {$m9_pitch / 2 - $m9_width}] -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -39,17 +40,33 @@ check_supplies_floorplan
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set core_ux [expr {[$core xMax] / double($dbu)}]
+set core_uy [expr {[$core yMax] / double($dbu)}]
 set sources [open $results_dir/power_sources.toml w]
 foreach net {VDD VSS} {
-  set points {}
-  set phase [expr {$net eq "VDD" ? 0.0 : $bump_pitch / 2}]
+  set straps {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
-      set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
-      for {set y [expr {[$core yMin] / double($dbu) + $bump_offset + $phase}]} {$y < [$core yMax] / double($dbu)} {set y [expr {$y + $bump_pitch}]} {
-        lappend points [format {["M9", %.3f, %.3f]} $x $y]
+      lappend straps [list [expr {[$wire xMin] / double($dbu)}] [expr {[$wire xMax] / double($dbu)}]]
+    }
+  }
+  set points {}
+  set phase [expr {$net eq "VDD" ? 0.0 : $bump_pitch / 2}]
+  for {set x [expr {$core_lx + $bump_offset + $phase}]} {$x < $core_ux} {set x [expr {$x + $bump_pitch}]} {
+    set landed 0
+    foreach strap $straps {
+      if {[lindex $strap 0] <= $x && $x <= [lindex $strap 1]} {
+        set landed 1
       }
+    }
+    if {!$landed} {
+      error "no $net strap on M9 under the bumps at x = [format %.3f $x] um"
+    }
+    for {set y [expr {$core_ly + $bump_offset + $phase}]} {$y < $core_uy} {set y [expr {$y + $bump_pitch}]} {
+      lappend points [format {["M9", %.3f, %.3f]} $x $y]
     }
   }
   puts $sources "sources.$net = \[\n    [join [lsort $points] ",\n    "],\n\]"

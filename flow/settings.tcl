@@ -38,13 +38,19 @@ set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
 set m6_offset 0.513
+# M7 is at the widest strap of its width table, and M8 and M9 at the deck's maximum width of 2 um,
+# so the upper mesh gains by pitch instead. M7 every 10.8 um shortens the M6 runs between M7
+# straps. M8 and M9 every 10 um shorten the M7 and M8 runs, and their offset puts a crossing of
+# each rail's M8 and M9 straps under every bump of that rail.
 set m7_width 0.544
-set m7_pitch 21.6
+set m7_pitch 10.8
 set m7_offset 3.0
-set m8_width 1.6
-set m8_pitch 25.0
-set m8_offset 5.0
-set m9_width 1.6
+set m8_width 2.0
+set m8_pitch 10.0
+set m8_offset 2.5
+set m9_width 2.0
+set m9_pitch 10.0
+set m9_offset 2.5
 set bump_pitch 50.0
 set bump_offset 12.5
 set m6_m7_cut_pitch 0.078
