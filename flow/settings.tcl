@@ -7,7 +7,9 @@ set site_name asap7sc7p5t
 set_thread_count $::env(FLOW_THREADS)
 
 # floorplan
-set frozen_core {}
+# RTL freeze: the routed cell area of the first full pass (15,574.6 um2) and the macros
+# (25,280.6 um2) at 56% and 1.4:1, on the site and macro grids
+set frozen_core {319.572 228.96}
 set core_utilization 0.56
 set core_aspect 1.4
 set cell_growth 0.15
