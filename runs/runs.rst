@@ -69,3 +69,33 @@ estimated. Area is the placed standard-cell and macro area.
      - 0
      - 40,855
      - ``004_first_full_pass.rst``
+   * - 6
+     - ed988bf
+     - whole sign-off on the routed layout, recorded
+     - +78.0
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 41,175
+     - ``005_rtl_freeze_signoff.rst``
+   * - 7
+     - 16bcddd
+     - routed layout with the new upper mesh; grid, power and IR only
+     - +33.6 (flow's own)
+     - 0
+     - +6.4 (flow's own)
+     - 0
+     - 0 (router)
+     - n/a
+     - ``005_rtl_freeze_signoff.rst``
+   * - 8
+     - 6f217c0
+     - detailed placement on the frozen outline
+     - +13.4
+     - 0
+     - -5.2 (before the tree)
+     - n/a
+     - n/a
+     - n/a
+     - ``005_rtl_freeze_signoff.rst``
