@@ -716,10 +716,28 @@ sets their cost.
 
 With the 50,000 planned instances at about 0.17 um2 each (8,300 um2), cells
 and macros take about 33,600 um2, and 56% of the core gives about 60,000 um2.
-At 1.4:1 that is a core of about 290 x 207 um. The outline is provisional.
-Trial runs size the core from the synthesized area plus 15%, and the core is
-fixed at RTL freeze from the routed cell area of the first full pass. The
-fixed outline is recorded in the run records.
+At 1.4:1 that would be a core of about 290 x 207 um. Trial runs sized the core
+from the synthesized area plus 15%, and the core was fixed at RTL freeze from
+the routed cell area of the first full pass. The design came out larger than
+planned (about 73,000 cells after synthesis), so the fixed outline is larger:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - routed standard-cell area, first full pass
+     - 15,574.6 um2
+   * - macro area
+     - 25,280.6 um2
+   * - core area at 56%
+     - 72,956 um2
+   * - core (site and macro grids)
+     - 319.572 x 228.96 um, 73,169 um2, aspect 1.396, 55.8%
+   * - die (2.16 um margin)
+     - 323.892 x 233.28 um, 75,558 um2
+
+Four copies of the block therefore take about 0.302 mm2 of the die.
 
 Macro rows
 ~~~~~~~~~~
