@@ -9,8 +9,8 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 UTILIZATION = 56.0
-# the core is frozen at 56% of a routed pass, so a routed layout far below it is larger than planned
-UTILIZATION_BELOW = 1.0
+# the target is given to the whole percent, so a routed layout reads between 55.5% and 56.5%
+UTILIZATION_BAND = 0.5
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.02
 SLVT_SHARE = 32.0
@@ -194,10 +194,11 @@ def check(layout, netlist, settings_path, lef_dir, placed):
                 logic[master] += count
     utilization = 100.0 * (area["cells"] + area["macros"]) / (width * height)
     # cells still grow through the clock tree and routing, so a placed design is held to the upper bound only
-    low = 0.0 if placed else UTILIZATION - UTILIZATION_BELOW
+    low = 0.0 if placed else UTILIZATION - UTILIZATION_BAND
+    high = UTILIZATION + UTILIZATION_BAND
     rows.append(("utilization (cells and taps, macros)", f"{utilization:.1f}%",
-                 f"{UTILIZATION:g}%" + ("" if placed else f", not under {low:g}%"),
-                 low <= utilization <= UTILIZATION))
+                 f"{low:g}% to {high:g}%",
+                 low <= utilization <= high))
     aspect = width / height
     rows.append(("core aspect, east-west over north-south", f"{aspect:.3f} ({width:.1f} x {height:.1f} um)",
                  f"{ASPECT} +- {ASPECT_TOLERANCE}", abs(aspect - ASPECT) <= ASPECT_TOLERANCE))
