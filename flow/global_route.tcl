@@ -18,6 +18,7 @@ global_route -congestion_report_file $reports_dir/global_route_congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 check_placement -verbose
 global_connect

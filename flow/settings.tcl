@@ -82,6 +82,10 @@ set clock_sink_cluster 24
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set setup_margin 5
 set hold_margin 5
+# Hold buffers are weak cells, and one on a long net came within 1 ps of its slew limit at sign-off,
+# so limits are repaired with a margin in percent.
+set slew_margin 10
+set cap_margin 10
 
 # routing
 set global_route_layers M2-M7
