@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/views.mk
 
 SIGNOFF_CONFIG ?= signoff/saddleback.toml
 MODEL_DIR = build/model

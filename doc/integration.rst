@@ -144,33 +144,91 @@ in the SAO pins.
 Hand-off views
 --------------
 
-The Makefile builds every view of both revisions from the routed database of
-each revision.
+Each revision is handed off as one folder of views, made from its routed
+database. ``make views`` writes the base revision's views to
+``build/views/saddleback`` and ``make views_eco`` writes the ECO revision's to
+``build/views/saddleback_eco``, with the same file names in both. A view is
+remade only when the content of its inputs changes. ``VIEWS_RESULTS`` and
+``VIEWS_ECO_RESULTS`` name the routed results folder of each revision, which
+may be a read-only copy.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 14 26 40 20
 
    * - view
+     - file
      - content
+     - corner and mode
    * - GDS
-     - Layout of the block with the cell and macro layouts merged.
+     - ``saddleback.gds``
+     - Layout of the block with the cell layouts merged. The SRAM macros are
+       empty cells of their own names, because the kit has no layout for
+       them.
+     -
    * - LEF
-     - Abstract with the outline, the signal pins on their edges, the M9
-       supply straps and the routing obstructions.
+     - ``saddleback.lef``
+     - Outline, every signal pin with its shape and layer, ``VDD`` and
+       ``VSS`` on the M9 straps, and obstructions over the whole block on M1
+       to M8. M9 holds only the supply pins and is left open.
+     -
    * - Liberty
-     - Timing model at the setup corner (SS, 0.63 V, 100 C) and the hold
-       corners (SS and FF), with the port timing and the clock insertion
-       delay. Macro paths rest on typical-only macro views, so their figures
-       are estimates.
+     - ``saddleback_SS.lib``, ``saddleback_TT.lib``, ``saddleback_FF.lib``
+     - Timing model of the block as one cell: setup and hold at the inputs,
+       clock to output, the clock insertion delay, the minimum period and
+       the corner's operating conditions.
+     - ``func`` at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
+       0 C)
    * - netlist
-     - Routed Verilog netlist with the scan chains stitched.
+     - ``saddleback.v``, ``saddleback_power.v``
+     - Routed netlist with the scan chains stitched, and the same netlist
+       with the supply ports and connections.
+     -
    * - SPEF
-     - Parasitics extracted from the routed database for each corner.
+     - ``saddleback_SS.spef``, ``saddleback_FF.spef``
+     - Parasitics extracted from the routed database.
+     - SS at maximum RC, FF at minimum RC
    * - SDC
-     - The block's constraints by mode (``func`` and ``shift``), with the
-       clocks, the generated ``clk_axi``, the port budgets, the drivers and
-       the loads.
+     - ``saddleback_func.sdc``, ``saddleback_shift.sdc``
+     - The sign-off constraints of each mode.
+     - ``func``, ``shift``
+   * - pin order
+     - ``pin_order.txt``
+     - Every signal port with its edge, its index along the edge, its layer
+       and the centre of its pin, read from the routed DEF.
+     -
+
+Each timing model is written in a session of its own with only its corner
+loaded, because with several corners loaded every model takes the slow
+corner's clock to output. It is written from the functional constraints with
+the driving cells taken out, because the model would count the driver into
+every arc that starts at an input, and the top adds its own driver again.
+
+The SRAM macros have typical-only timing views, which are read at every
+corner. Every figure that rests on them is therefore an estimate. Every port
+is registered, so no port arc of the models passes through a macro.
+
+The ASAP7 extraction rules hold a single RC model, so the SS and FF
+parasitics are the same extraction. The SS file stands for the maximum and
+the FF file for the minimum RC.
+
+The SDC files are the constraints that sign-off reads, with the project's
+files that they source written inline, so the ECO revision's functional SDC
+carries its 480 ps and 455 ps budgets. They still source the sign-off
+command's own ``sdc.tcl``, which places every port budget at the mean clock
+arrival of the block's registers.
+
+The pin order lists the west and east edges from north to south and the
+north and south edges from west to east, with the index counted from 0 along
+each edge. The ECO revision lists the SAO pins on the north edge.
+
+``make check_views`` checks the views of every revision whose layout or views
+exist, and fails unless every view is present and not empty, the LEF's size
+equals the DEF's die, the pins of the LEF, the netlists and each Liberty cell
+equal the DEF's ports with their directions, each Liberty has its corner's
+operating conditions and marks the clock pin, the clock to output falls from
+SS to TT to FF, and the pin order lists every port once, where the DEF places
+it and in order along its edge.
 
 
 ECO revision

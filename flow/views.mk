@@ -1,0 +1,117 @@
+VIEWS_DIR ?= build/views
+VIEWS_RESULTS ?= $(DESIGN_RESULTS)
+VIEWS_ECO_RESULTS ?= build/saddleback_eco
+VIEWS_CONFIG ?= $(SIGNOFF_CONFIG)
+VIEWS_ECO_CONFIG ?= signoff/saddleback_eco.toml
+VIEWS_DATABASE ?= detail_route.odb
+VIEW_CORNERS = SS TT FF
+VIEW_SPEF_CORNERS = SS FF
+VIEW_MODES = func shift
+
+.PHONY: views views_eco view_set check_views
+
+# each revision is made by the same rules in a make of its own
+views:
+	@$(MAKE) --no-print-directory view_set VIEW_NAME=$(DESIGN_TOP) VIEW_RESULTS=$(VIEWS_RESULTS) VIEW_CONFIG=$(VIEWS_CONFIG)
+
+views_eco:
+	@$(MAKE) --no-print-directory view_set VIEW_NAME=$(DESIGN_TOP)_eco VIEW_RESULTS=$(VIEWS_ECO_RESULTS) VIEW_CONFIG=$(VIEWS_ECO_CONFIG)
+
+# every revision whose layout or views exist is checked
+check_views:
+	@status=0; checked=0; \
+	for revision in "$(DESIGN_TOP) $(VIEWS_RESULTS)" "$(DESIGN_TOP)_eco $(VIEWS_ECO_RESULTS)"; do \
+	  set -- $$revision; \
+	  if [ -d $(VIEWS_DIR)/$$1 ] || [ -f $$2/final.def ]; then \
+	    checked=$$((checked + 1)); \
+	    python3 scripts/check_views.py --views $(VIEWS_DIR)/$$1 --results $$2 || status=1; \
+	  fi; \
+	done; \
+	if [ $$checked -eq 0 ]; then echo "check_views: no revision is built"; status=1; fi; \
+	exit $$status
+
+ifdef VIEW_NAME
+V := $(VIEWS_DIR)/$(VIEW_NAME)
+W := $(VIEWS_DIR)/work/$(VIEW_NAME)
+VIEW_DB := $(VIEW_RESULTS)/$(VIEWS_DATABASE)
+VIEW_COMMON = flow/views.tcl flow/settings.tcl flow/checks.tcl flow/libraries.tcl
+VIEW_COPIES = $(V)/$(DESIGN_TOP).gds $(V)/$(DESIGN_TOP).v $(V)/$(DESIGN_TOP)_power.v
+VIEW_FILES = $(VIEW_COPIES) $(V)/$(DESIGN_TOP).lef $(V)/pin_order.txt \
+	$(foreach corner,$(VIEW_CORNERS),$(V)/$(DESIGN_TOP)_$(corner).lib) \
+	$(foreach corner,$(VIEW_SPEF_CORNERS),$(V)/$(DESIGN_TOP)_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(V)/$(DESIGN_TOP)_$(mode).sdc)
+
+# stamps, parasitics and constraints in the work folder are kept between calls
+.SECONDARY:
+
+view_set: $(VIEW_FILES)
+	@du -sh $(VIEW_FILES)
+
+# the SDC files of a mode, as the sign-off configuration names them
+mode_sdc = $(or $(shell python3 -c 'import sys, tomllib; \
+	modes = [mode for mode in tomllib.load(open(sys.argv[1], "rb")).get("mode", []) if mode["name"] == sys.argv[2]]; \
+	print(" ".join(modes[0]["sdc"]) if len(modes) == 1 and "vars" not in modes[0] else "")' $(VIEW_CONFIG) $(1) 2>/dev/null), \
+	$(error $(VIEW_CONFIG) cannot be read or gives no SDC without variables for mode $(1)))
+
+view_timed = @mkdir -p $(W)/logs && start=$$(date +%s) && \
+	{ $(2) > $(W)/logs/$(1).log 2>&1 || { tail -n 30 $(W)/logs/$(1).log; exit 1; }; } && \
+	echo "$(VIEW_NAME) $(1) $$(( $$(date +%s) - start )) s" >> $(W)/view_times.txt
+
+view_session = RESULTS_DIR=$(VIEW_RESULTS) REPORTS_DIR=$(W) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) \
+	VIEW_DATABASE=$(VIEW_DB) $(2) $(LAYOUT_RUN) flow/$(1).tcl
+
+# the routed database's netlists have no rule of their own
+$(VIEW_RESULTS)/final_power.v: $(VIEW_DB)
+
+# layout and netlists, copied as the revision wrote them
+$(W)/final%.stamp: $(VIEW_RESULTS)/final% FORCE
+	$(call content_stamp,copy)
+
+$(VIEW_COPIES): $(V)/$(DESIGN_TOP)%: $(W)/final%.stamp
+	@mkdir -p $(@D)
+	cp $(VIEW_RESULTS)/final$* $@
+
+# abstract
+$(W)/abstract.stamp: $(VIEW_DB) flow/views_abstract.tcl $(VIEW_COMMON) FORCE
+	$(call content_stamp,views_abstract $(PLATFORM_DIR))
+
+$(V)/$(DESIGN_TOP).lef: $(W)/abstract.stamp
+	@mkdir -p $(@D)
+	$(call view_timed,abstract,$(call view_session,views_abstract,VIEW_OUT=$@))
+
+# pin order from the routed DEF
+$(W)/pins.stamp: $(VIEW_RESULTS)/final.def flow/views_pins.tcl FORCE
+	$(call content_stamp,views_pins)
+
+$(V)/pin_order.txt: $(W)/pins.stamp
+	@mkdir -p $(@D)
+	$(call view_timed,pins,tclsh flow/views_pins.tcl $(VIEW_RESULTS)/final.def $@)
+
+# Constraints are copied at every call with the files that they source written inline, and a copy
+# is rewritten only when its text changes. The timing model's copy has no driving cells.
+$(foreach mode,$(VIEW_MODES),$(V)/$(DESIGN_TOP)_$(mode).sdc): $(V)/$(DESIGN_TOP)_%.sdc: FORCE
+	@tclsh flow/views_constraints.tcl $@ keep $(call mode_sdc,$*)
+
+$(W)/func_model.sdc: FORCE
+	@tclsh flow/views_constraints.tcl $@ drop $(call mode_sdc,func)
+
+# parasitics of each corner, of which the slow and fast ones are views
+$(W)/spef_%.stamp: $(VIEW_DB) flow/views_spef.tcl $(VIEW_COMMON) FORCE
+	$(call content_stamp,views_spef $* $(PLATFORM_DIR))
+
+$(W)/rc_%.spef: $(W)/spef_%.stamp
+	$(call view_timed,spef_$*,$(call view_session,views_spef,VIEW_CORNER=$* VIEW_OUT=$@))
+
+$(V)/$(DESIGN_TOP)_%.spef: $(W)/rc_%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# timing models of the functional mode, one corner a session
+$(W)/model_%.stamp: $(VIEW_DB) $(W)/rc_%.spef $(W)/func_model.sdc flow/views_model.tcl $(VIEW_COMMON) FORCE
+	$(call content_stamp,views_model $* $(PLATFORM_DIR))
+
+$(V)/$(DESIGN_TOP)_%.lib: $(W)/model_%.stamp
+	@mkdir -p $(@D)
+	$(call view_timed,model_$*,$(call view_session,views_model,VIEW_CORNER=$* VIEW_SPEF=$(W)/rc_$*.spef \
+		VIEW_SDC=$(W)/func_model.sdc VIEW_OUT=$@))
+endif
