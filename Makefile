@@ -5,6 +5,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include flow/views.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG ?= signoff/saddleback.toml
 MODEL_DIR = build/model
@@ -44,6 +45,12 @@ mutants:
 # what CI runs
 ci: model-test bench ci_flow own_checks_placed
 
-# every level to GDS and the whole sign-off
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# both revisions to GDS, the whole sign-off of each and the own checks; every step runs even when
+# one before it fails, so that every figure is printed
+signoff: layout eco_gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory eco_clock_tree eco_equivalence || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own_checks own_checks_eco || status=1; \
+	exit $$status

@@ -34,19 +34,25 @@ set core_edge [at_mean_arrival clk]
 set axi_edge [at_mean_arrival clk_axi]
 
 # decoder input, west edge
+if {![info exists dec_input_delay]} {
+  set dec_input_delay 365
+}
 set decoder_in [get_ports {dec_valid dec_data[*] dec_side[*]}]
 set decoder_out [get_ports dec_ready]
-set_input_delay {*}$core_edge -max 365 $decoder_in
+set_input_delay {*}$core_edge -max $dec_input_delay $decoder_in
 set_input_delay {*}$core_edge -min 0 $decoder_in
 set_output_delay {*}$core_edge -max 365 $decoder_out
 set_output_delay {*}$core_edge -min 0 $decoder_out
 
 # SAO output, east edge
+if {![info exists sao_output_delay]} {
+  set sao_output_delay 365
+}
 set sao_in [get_ports sao_ready]
 set sao_out [get_ports {sao_valid sao_data[*] sao_tag[*]}]
 set_input_delay {*}$core_edge -max 365 $sao_in
 set_input_delay {*}$core_edge -min 0 $sao_in
-set_output_delay {*}$core_edge -max 365 $sao_out
+set_output_delay {*}$core_edge -max $sao_output_delay $sao_out
 set_output_delay {*}$core_edge -min 0 $sao_out
 
 # spill and fill, south edge

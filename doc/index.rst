@@ -15,3 +15,4 @@ one HEVC Main 10 decoder core, built in ASAP7 for 1.1 GHz.
    verification
    design_review
    integration
+   eco

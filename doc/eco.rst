@@ -1,0 +1,165 @@
+ECO revision
+============
+
+The ECO revision of Saddleback-DBF moves the SAO pins to the north edge for the
+next top-level floorplan and meets the longer port budgets that come with it.
+It is made by a script on the routed database of the base revision, so the base
+RTL, constraints and flow stay as they are and the base can be rebuilt at any
+time. The function, the macros, the clock tree and every other pin are those of
+the base.
+
+
+Pins and budgets
+----------------
+
+The 178 SAO pins leave the east edge for the east half of the north edge. The
+script finds the die's north edge, its midpoint and the macros that reach the
+north core edge, and spreads the pins over the part of the east half that lies
+east of the transpose row, where the output stage sits below the edge. The span
+ends at the corner keep-out of the base floorplan (4 um from the core edge).
+The pins are drawn on the base's vertical pin layer (M5), on its tracks, with
+the same whole number of track pitches between neighbours. They keep the order
+that they had along the east edge, and the northern end of the east edge goes
+to the western end of the north span. This sends the pins of the registers
+that stood furthest south to the corner nearest them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - edge, base
+     - edge, ECO
+     - budget, base (ps)
+     - budget, ECO (ps)
+   * - ``sao_valid``, ``sao_data``, ``sao_tag``
+     - out
+     - east
+     - north, east half
+     - 365
+     - 480
+   * - ``sao_ready``
+     - in
+     - east
+     - north, east half
+     - 365
+     - 365
+   * - ``dec_valid``, ``dec_data``, ``dec_side``
+     - in
+     - west
+     - west
+     - 365
+     - 455
+   * - ``dec_ready``
+     - out
+     - west
+     - west
+     - 365
+     - 365
+
+``constraints/func.sdc`` takes the two changed budgets from the Tcl variables
+``sao_output_delay`` and ``dec_input_delay`` and sets the base values where
+they are not given. ``eco/func.sdc`` sets 480 and 455 ps and reads the base
+file, so both revisions share every other constraint. Scan shift is the same
+in both revisions.
+
+Sign-off times the ECO with these constraints, so its slack on the port paths
+is taken against 480 and 455 ps. Its check of the constraints themselves reads
+the locked port limits first, which name the same ports, and so holds the SDC
+only to the base's 365 ps. The ECO's entries in its configuration record the
+new budgets but do not bind. The ECO script therefore reads the external delay
+of ``sao_valid``, ``sao_data[0]``, ``sao_tag[0]``, ``dec_valid``,
+``dec_data[0]`` and ``dec_side[0]`` from the constraints as it has read them,
+and stops unless they are at least 480 and 455 ps. It stopped as intended when
+the SAO budget in a copy of ``eco/func.sdc`` was lowered to 470 ps.
+
+
+Timing closure
+--------------
+
+``eco/eco.tcl`` reads the routed base, times it under the ECO constraints and
+then makes these changes:
+
+1. Every clock net and every cell that drives one is marked so that no repair
+   touches it.
+2. The fillers are taken out and an incremental global route is opened.
+3. The SAO pins are placed, and the buffer or inverter at each SAO port is
+   moved next to its new pin.
+4. Slew and capacitance are repaired with a margin of 10% below their
+   limits, because sign-off reads the long port nets slower than the router's
+   own extraction. Setup is then repaired by sizing and buffering, which only
+   the SAO output paths need. The hold cells stay barred, so that no delay
+   cell lands on a port path.
+5. Every cell that the ECO did not add, resize or move is locked, the changed
+   cells are legalized, and the locks are released.
+6. The wires of every net whose pins changed or moved are removed, the
+   incremental global route is closed and the detailed router wires those
+   nets. A route that stops on a pin without an access point (DRT-1231) has
+   the wires of that pin's cell removed too and runs again.
+7. The router's own repair on extracted parasitics follows, as a hook in
+   ``tools/``. It repairs limits and setup again, and hold only at the
+   endpoints that miss it, because the base meets hold and the routed wires
+   show what every resized cell did to it. The rows are then filled again.
+
+Timing of the unchanged nets comes from extraction of the base wiring
+throughout, and only the nets that an edit touches are estimated until they
+are routed. The script writes the slack of each port group before and after
+the change (``eco_base_ports.rpt``, ``eco_placed_ports.rpt`` and
+``eco_final_ports.rpt`` in the reports folder).
+
+
+Changes and frozen items
+------------------------
+
+At most 1,500 instances may be added, resized, moved or removed. The script
+compares every logic cell with the base by name, master and place, and writes
+the list to ``eco_changes.rpt``. A cell that was both resized and moved counts
+under both, as the sign-off figures count it, so the total is the bound that
+sign-off checks. Fillers and taps are not counted. The script stops if the
+total exceeds the bound, and the ECO adds no flop.
+
+``signoff/saddleback_eco.toml`` signs the revision off with the locked limits
+of the base. Its ``[frozen]`` table compares the final layout with the base's
+routed DEF and keeps the clock tree, the logic, the ports, the pins and their
+order, and the outline, with the SAO pins excepted. Its goal ``eco_cells``
+holds the sum of ``cells_added``, ``cells_resized``, ``cells_moved`` and
+``cells_removed`` to 1,500.
+
+``scripts/compare_clock_tree.py`` shows that the clock tree is the base's. It
+follows the clock from the ``clk`` port through every buffer and clock gate
+down to the register and macro clock pins in both DEFs. It compares each
+buffer and gate by master, place and orientation, and each net of the clock
+network by its connections, and prints the first differences. It fails on any
+difference and on a missing file or section or a line that it cannot read.
+
+Equivalence proves the routed ECO netlist, taken before fill, equal to the
+synthesized netlist of the base register by register, and that netlist equal
+to the frozen RTL.
+
+
+Running the ECO
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make eco``
+     - ``detail_route.odb``, ``final.def``, ``final.v``, ``final_power.v``,
+       ``routed.v`` and ``pin_order.txt`` in ``build/saddleback_eco``
+   * - ``make eco_gds``
+     - ``final.gds``
+   * - ``make eco_equivalence``
+     - equivalence with the frozen RTL
+   * - ``make eco_clock_tree``
+     - the clock tree against the base's
+   * - ``make signoff_eco``
+     - the whole sign-off of the ECO revision
+
+The base's results come from ``build/saddleback``, and the base's own targets
+build them first where they are missing or out of date. ``ECO_BASE`` may name
+another folder that holds a routed base (``detail_route.odb``,
+``final.def``, ``synth.v``, ``synth_hints`` and ``pin_order.txt``), and
+``ECO_RESULTS`` another results folder. Every stage is redone only when the
+content of its inputs changes.

@@ -1,0 +1,14 @@
+set sdc_eco eco/func.sdc
+
+# changes
+set eco_cell_limit 1500
+set eco_port_pattern sao_*
+
+# Sign-off read slews on the long port nets over the limit where the router's own extraction had
+# them under it, so limits are repaired with a margin in percent.
+set eco_slew_margin 10
+set eco_cap_margin 10
+
+# the ECO's port budgets in ps, which its constraints must state
+set eco_output_budgets {sao_valid 480 sao_data[0] 480 sao_tag[0] 480}
+set eco_input_budgets {dec_valid 455 dec_data[0] 455 dec_side[0] 455}

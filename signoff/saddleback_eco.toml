@@ -1,0 +1,149 @@
+include = "signoff/saddleback.limits.toml"
+design = "design.json"
+
+[vars]
+results = "build/saddleback_eco"
+base = "build/saddleback"
+
+[files]
+synth = "$base/synth.v"
+def = "$results/final.def"
+gds = "$results/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["eco/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp", "s_axi_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface specification's section Registers states"
+
+[[allow]]
+what = "unread_input"
+names = ["dec_side[21]", "dec_side[22]", "dec_side[23]", "dec_side[24]", "dec_side[25]", "dec_side[26]",
+         "dec_side[27]", "dec_side[28]", "dec_side[29]", "dec_side[30]", "dec_side[31]"]
+reason = "side-band bits 31 to 21 are reserved and ignored, as the interface specification's section Decoder side band states"
+
+# The ECO's own budgets. The locked entries for dec_* and sao_* come first and bind, so sign-off holds
+# these ports to the base's 365 ps, and the two entries below are not checked by it. The ECO script
+# reads both budgets back from the constraints and stops if either is smaller.
+
+# SAO output on the north edge
+[[timing.port]]
+name = ["sao_valid", "sao_data", "sao_tag"]
+modes = ["func"]
+output_ns = [0.0, 0.480]
+
+# decoder input after the longer route at the top level
+[[timing.port]]
+name = ["dec_valid", "dec_data", "dec_side"]
+modes = ["func"]
+input_ns = [0.0, 0.455]
+
+# The ECO starts from the routed base. Its clock tree, outline, ports, function and every pin but
+# the SAO pins, which move to the north edge, stay as they are.
+[frozen]
+start = "$base/final.def"
+keep = ["clock_tree", "logic", "ports", "pins", "pin_order", "outline"]
+except = ["sao_*"]
+reason = "the SAO pins move to the east half of the north edge, as the ECO requires"
+
+# at most 1,500 cells added, resized, moved or removed
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_resized + cells_moved + cells_removed"
+max = 1500
+
+# one CTB in at most 420 cycles without spill or backpressure
+[[goal]]
+figure = "bench_ctb_cycles"
+max = 420
+
+# one feed point per bump, 50 um apart on each rail, VSS offset by 25 um
+[power]
+sources.VDD = [
+    ["M9", 114.660, 114.660],
+    ["M9", 114.660, 14.660],
+    ["M9", 114.660, 164.660],
+    ["M9", 114.660, 214.660],
+    ["M9", 114.660, 64.660],
+    ["M9", 14.660, 114.660],
+    ["M9", 14.660, 14.660],
+    ["M9", 14.660, 164.660],
+    ["M9", 14.660, 214.660],
+    ["M9", 14.660, 64.660],
+    ["M9", 164.660, 114.660],
+    ["M9", 164.660, 14.660],
+    ["M9", 164.660, 164.660],
+    ["M9", 164.660, 214.660],
+    ["M9", 164.660, 64.660],
+    ["M9", 214.660, 114.660],
+    ["M9", 214.660, 14.660],
+    ["M9", 214.660, 164.660],
+    ["M9", 214.660, 214.660],
+    ["M9", 214.660, 64.660],
+    ["M9", 264.660, 114.660],
+    ["M9", 264.660, 14.660],
+    ["M9", 264.660, 164.660],
+    ["M9", 264.660, 214.660],
+    ["M9", 264.660, 64.660],
+    ["M9", 314.660, 114.660],
+    ["M9", 314.660, 14.660],
+    ["M9", 314.660, 164.660],
+    ["M9", 314.660, 214.660],
+    ["M9", 314.660, 64.660],
+    ["M9", 64.660, 114.660],
+    ["M9", 64.660, 14.660],
+    ["M9", 64.660, 164.660],
+    ["M9", 64.660, 214.660],
+    ["M9", 64.660, 64.660],
+]
+sources.VSS = [
+    ["M9", 139.660, 139.660],
+    ["M9", 139.660, 189.660],
+    ["M9", 139.660, 39.660],
+    ["M9", 139.660, 89.660],
+    ["M9", 189.660, 139.660],
+    ["M9", 189.660, 189.660],
+    ["M9", 189.660, 39.660],
+    ["M9", 189.660, 89.660],
+    ["M9", 239.660, 139.660],
+    ["M9", 239.660, 189.660],
+    ["M9", 239.660, 39.660],
+    ["M9", 239.660, 89.660],
+    ["M9", 289.660, 139.660],
+    ["M9", 289.660, 189.660],
+    ["M9", 289.660, 39.660],
+    ["M9", 289.660, 89.660],
+    ["M9", 39.660, 139.660],
+    ["M9", 39.660, 189.660],
+    ["M9", 39.660, 39.660],
+    ["M9", 39.660, 89.660],
+    ["M9", 89.660, 139.660],
+    ["M9", 89.660, 189.660],
+    ["M9", 89.660, 39.660],
+    ["M9", 89.660, 89.660],
+]
