@@ -67,12 +67,12 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=spill",
-      "+test=flat",
       "+test=errors",
       "+test=regs",
       "+test=backpressure",
       "+test=workload",
-      "+test=backpressure +case=spill +seed=2"
+      "+test=backpressure +case=spill +seed=2",
+      "+test=staging"
     ]
   },
   "spec": "doc/specification.rst",

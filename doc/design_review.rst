@@ -95,6 +95,24 @@ in the plan.
      - The interface requires raster order, and the decoder reorders a tiled
        stream.
      - The interface specification. No test.
+   * - 9
+     - Software had no sign that a start flag had taken the staging set, and
+       nothing held the next flag back. Picture A uses a Cb QP offset of 0
+       and picture B needs 4. Written before A's flag is taken, B's settings
+       reach A. Written after A has left the block, they come too late,
+       because B's flag is taken while A's last windows are still filtered.
+       A flag between the two register writes gives B a mixed set, and the
+       first flag after an AXI reset alone takes the reset values. No error
+       is raised, and runs with constant settings or with a pause between
+       pictures pass.
+     - high
+     - ``STAGE`` marks the staging set valid. A start block waits in the
+       input stage until it is set, taking the block copies the set and
+       clears the bit, a staged set ignores writes, and an AXI reset clears
+       the bit.
+     - ``+test=staging``, which offers B's start block before its settings
+       are written and checks the wait, the withdrawal, the ignored writes
+       and both resets alone.
 
 The budgets were recomputed with the fixed plan and hold. The 22 macros take
 25,281 um2, and the core is about 290 x 207 um at 56% and 1.4:1. The pins fit

@@ -483,6 +483,11 @@ ignore writes.
      - RW
      - 0x0000_0000
      - [31:0] no function
+   * - 0x018
+     - ``STAGE``
+     - RW
+     - 0x0000_0000
+     - [0] staging set valid, cleared by the core when it takes the set
    * - other
      - none
      - RO
@@ -509,10 +514,32 @@ cycle of every core reset. It is cleared only when the core reset and the AXI
 reset are asserted together, as at power-on, and an AXI reset alone leaves it
 unchanged.
 
-``PIC_SIZE`` and ``CHROMA_QP`` form the staging set. It is sampled when the
-decoder port accepts a block with the start flag set. A write whose B transfer
-completed before that edge is seen by the picture. A picture in flight keeps
-its sampled settings whatever is written later.
+``PIC_SIZE`` and ``CHROMA_QP`` form the staging set, and ``STAGE`` bit 0
+marks it valid. Software writes the settings of the next picture and then
+writes 1 to ``STAGE``. The decoder port accepts a block with the start flag
+like any other block, because ``dec_ready`` is registered and cannot see the
+flag in advance. The flagged block then waits in the input stage's two-entry
+buffer until the bit is 1. The buffer can also accept the block after it, so
+at most the flagged block and one more are accepted while the bit is 0, and
+``dec_ready`` stays low from then until the bit is 1. The input stage takes
+the flagged block once the bit is 1, the previous picture's blocks have left
+the buffer and a configuration entry is free. Taking it copies the staging
+set into the configuration queue and clears the bit at the next ``clk_axi``
+edge. A bench sees the take only as the bit reading 0, which never happens
+before the flagged block's handshake and, with the pipeline not stalled,
+follows the later of that handshake and the write of 1 within eight
+``clk_axi`` cycles. A picture in flight keeps its copied settings whatever is
+written later.
+
+While the bit is 1, writes to ``PIC_SIZE`` and ``CHROMA_QP`` are ignored (the
+response is still OKAY), so a staged set can never be taken half written.
+Writing 0 to ``STAGE`` withdraws the set before any start flag takes it, and
+the registers can then be written again. After staging a set, software
+waits for ``STAGE`` to read 0 before it writes the settings of the following
+picture.
+An AXI reset clears the bit, so the first start flag after it waits until the
+settings have been written again and staged. A core reset leaves the bit and
+the staged set unchanged, and the next start flag takes them.
 
 The slave performs one write and one read at a time. It may accept the address
 and data of the next write while the B response of the previous write waits,
@@ -548,9 +575,10 @@ any order.
    * - epoch
      - Advances by one (cleared to 0 when both resets are asserted together).
      - Not affected.
-   * - registers and staging set
+   * - registers, staging set and ``STAGE``
      - Not affected.
-     - Return to their reset values.
+     - Return to their reset values. ``STAGE`` reads 0, so the next start
+       flag waits for a new staged set.
    * - sticky events
      - None are raised by the reset itself.
      - Events that occur while the AXI domain is in reset are lost.
@@ -593,7 +621,8 @@ The decoder and SAO ports carry one block a cycle when neither side stalls. A
 CTB needs 384 cycles at that rate, and the specification allows at most 420
 cycles a CTB at the decoder port without spill or backpressure. ``dec_ready``
 falls when the pipeline is held by SAO backpressure, a full write queue, the
-ownership rules, a line-store wait or a full configuration queue. Latency from
+ownership rules, a line-store wait, a full configuration queue or a start
+flag that waits for ``STAGE``. Latency from
 a block in to its output is not fixed, and a bench compares the streams in
 order. The register interface takes one write and one read at a time.
 
@@ -626,12 +655,22 @@ resource, or states that the order between them is free.
      - The bit stays set.
    * - Two events on different ``STATUS`` bits at one edge
      - Both bits are set.
-   * - A write to the staging set and a start-of-picture handshake
-     - The set is sampled at the handshake edge. A write whose B transfer
-       completed before that edge is seen. For a write still in progress at
-       that edge the order is free, and the picture may get the old or the new
-       value, so software waits for the B transfer before the start block is
-       offered.
+   * - A write to ``PIC_SIZE`` or ``CHROMA_QP`` while ``STAGE`` reads 1
+     - Ignored, with an OKAY response. The staged set is taken as it was
+       when ``STAGE`` was written 1.
+   * - A start flag while ``STAGE`` reads 0
+     - The flagged block and at most one block after it are accepted at the
+       port. The flagged block waits in the input stage, and ``dec_ready``
+       stays low, until ``STAGE`` is written 1. Earlier pictures go on
+       through the pipeline meanwhile.
+   * - A start flag while the open picture is incomplete and ``STAGE`` reads
+       0
+     - The input stage completes the open picture with filler blocks as for
+       any early flag, then the flagged block waits as above.
+   * - A write to ``STAGE`` at the ``clk_axi`` edge at which the core's take
+       clears it
+     - The bit reads 0 after that edge, and the picture gets the set that was
+       staged before the write.
    * - A start flag while the open picture is incomplete
      - The input stage completes the open picture with filler blocks, sets
        ``STATUS`` bit 0 and then takes the flagged block as the first block of

@@ -136,13 +136,18 @@ Pictures in flight and the configuration queue
 The vertical filter starts a picture while the horizontal filter still works on
 the last windows of the previous one, so two pictures can be in the pipeline at
 once. Software writes the settings of the next picture (``PIC_SIZE`` and
-``CHROMA_QP``) into a staging set. The staging set is sampled when the decoder
-port accepts a block with the start flag set, and the sample is placed in a
-four-entry configuration queue. Every CTB and every window carries the index
+``CHROMA_QP``) into a staging set and then marks the set valid in ``STAGE``.
+A block with the start flag waits in the input stage's buffer until the set is
+valid.
+Taking the flagged block copies the set into a four-entry configuration queue
+and clears the valid bit, which tells software that the next set may be
+written. The registers of a valid set ignore writes, so a start flag can never
+take the previous picture's settings or a half-written set, also not after an
+AXI reset, which clears the bit. Every CTB and every window carries the index
 of its picture's entry, and the horizontal filter, the line store and the
 output stage use the entry of the window they work on. An entry is freed when
 the last block of its picture leaves the SAO port. While all four entries are
-in use, a block with the start flag waits at the port.
+in use, a block with the start flag also waits at the port.
 
 CTBs are numbered by a free-running 4-bit count that never restarts at a
 picture and wraps at 16. Differences of the count are taken modulo 16. The

@@ -16,11 +16,14 @@ its coverage and its mutants.
 Testbench
 ---------
 
-The testbench holds an agent for each interface:
+The testbench holds an agent for each interface and a software thread:
 
-- a decoder agent that writes ``PIC_SIZE`` and ``CHROMA_QP`` over AXI4-Lite
-  before every start-of-picture block and then offers the stream, with
-  optional random gaps,
+- a software thread that writes ``PIC_SIZE`` and ``CHROMA_QP`` of a picture,
+  writes 1 to ``STAGE``, and polls ``STAGE`` until it reads 0 before it
+  writes the settings of the next picture,
+- a decoder agent that offers the stream with optional random gaps and does
+  not wait for the software thread, so a start-of-picture block can reach the
+  port before its settings are staged and must wait there,
 - an SAO checker that compares every transfer with ``expected.hex`` and reports
   the differing samples and tag fields,
 - an external memory that checks every spill against ``tails.hex`` with the
@@ -30,10 +33,12 @@ The testbench holds an agent for each interface:
   order, with slow response readies.
 
 Every run also checks that an output held by a low ready does not change, that
-no port completes a handshake while its logic is in reset, and that no control
-output is unknown once reset is over. A watchdog stops a run that exceeds its
-cycle budget or makes no progress for 20,000 cycles. Every run ends in
-``BENCH PASS`` or ``BENCH FAIL``.
+no port completes a handshake while its logic is in reset, that no control
+output is unknown once reset is over, and that ``STAGE`` never reads 0 before
+the start block of the staged picture has been taken. A case that starts while
+a set is still staged, as after a core reset, first withdraws that set. A
+watchdog stops a run that exceeds its cycle budget or makes no progress for
+20,000 cycles. Every run ends in ``BENCH PASS`` or ``BENCH FAIL``.
 
 The runs are listed in ``design.json`` and selected with ``+test``. The twelve
 runs take about 15 s together on the RTL, against a budget of 40 s.
@@ -62,21 +67,19 @@ runs take about 15 s together on the RTL, against a budget of 40 s.
      - ``basic``, ``small``
      - A core reset while a block is offered and SAO output is pending. The
        registers keep their values, ``EPOCH`` advances by one, and the first
-       block of the next picture, offered through the reset, is taken in the
-       first cycle after it.
+       block of the next picture, offered through the reset with its settings
+       staged during the reset, is taken in the first cycle after it.
    * - ``+test=reset_axi``
      - ``basic``, ``small``
      - An AXI reset during the second picture. A read offered in the first
        cycle after the reset returns the reset value, every register reads its
        reset value, and the pictures in flight finish with their own settings.
    * - ``+test=spill``
-     - ``spill``, ``small``, ``spill_hold``
+     - ``spill``, ``small``, ``spill_hold``, ``flat``
      - A core reset with tails outside, stale fills dropped after it, fills of
-       another epoch and of the current epoch with no tail outside, and a first
-       CTB row that completes while the spill port is held off.
-   * - ``+test=flat``
-     - ``flat``
-     - Flat coloured areas, where any spill is an error.
+       another epoch and of the current epoch with no tail outside, a first
+       CTB row that completes while the spill port is held off, and flat
+       coloured areas, where any spill is an error.
    * - ``+test=errors``
      - ``errors``
      - Filler blocks and dropped blocks, the two sticky bits and their
@@ -84,9 +87,9 @@ runs take about 15 s together on the RTL, against a budget of 40 s.
    * - ``+test=regs``
      - none
      - Reset values, read-only and unmapped addresses, write strobes, the
-       clamping of ``PIC_SIZE``, address and data in either order, a read and a
-       write of one register in the same cycle, and the registers through a
-       core reset.
+       clamping of ``PIC_SIZE``, the single bit of ``STAGE``, address and data
+       in either order, a read and a write of one register in the same cycle,
+       and the registers through a core reset.
    * - ``+test=backpressure``
      - ``basic``, ``tall``
      - Decoder gaps of 30%, SAO and spill ready half of the cycles, and fill
@@ -99,6 +102,54 @@ runs take about 15 s together on the RTL, against a budget of 40 s.
    * - ``+test=backpressure +case=spill +seed=2``
      - ``spill``, ``tall``
      - Backpressure on every port while tails spill and return.
+   * - ``+test=staging``
+     - ``b2b`` pictures 0 to 2, ``small``
+     - The staging rule, with the registers written by the run itself. See
+       below.
+
+
+The staging run plays single pictures of a case and checks the following in
+order:
+
+1. Picture 0 of ``b2b`` (192x192, Cb QP offset 0) is staged before its stream
+   starts. ``STAGE`` reads 1, and writes of the settings of picture 1 to
+   ``PIC_SIZE`` and ``CHROMA_QP`` read back the staged values and leave
+   picture 0 correct.
+2. The start block of picture 1 (320x64, Cb QP offset 4) is offered right
+   after the last block of picture 0, while picture 0 is still in the
+   pipeline, and before any setting of picture 1 is written. At most the
+   start block and one block after it may be accepted while picture 0
+   completes at SAO, for at least 200 cycles, and for 100 cycles after each
+   of the two separate writes of its settings. After ``STAGE`` is written 1
+   the rest of the picture is taken, and picture 1 must match its expected
+   stream exactly.
+3. ``STAGE`` never reads 0 before the start block's handshake, and a read
+   whose address is sampled more than eight ``clk_axi`` cycles after the
+   later of the handshake and the write of 1 returns 0.
+4. A staged set of another picture is withdrawn by writing 0 to ``STAGE``.
+   The start block of ``small`` then waits for 300 cycles, and the registers
+   take the settings of ``small`` before it is staged.
+5. An AXI reset in the middle of picture 2 of ``b2b``, with the set of the
+   next picture staged, clears ``STAGE`` and the registers, and picture 2
+   finishes with its own settings. The start block of ``small`` then waits
+   for 300 cycles until its settings are written and staged again.
+6. A core reset in the middle of picture 2 of ``b2b``, with the set of
+   ``small`` staged, leaves ``STAGE`` and the set. After the reset the start
+   block of ``small`` is taken within 64 cycles without any further write,
+   and the picture uses the kept set.
+7. Picture 0 of ``errors``, cut short, is followed by a start block while
+   ``STAGE`` reads 0. The picture is completed with filler blocks and
+   ``STATUS`` bit 0 is set, and the start block then waits until its
+   settings are staged.
+8. A second write of 1 to ``STAGE`` is moved across the take of a start
+   block of ``small``, one ``clk_axi`` cycle a step, with a core reset after
+   each step. A write that ends before the handshake must leave ``STAGE`` at
+   0, and one that starts more than eight ``clk_axi`` cycles after it must
+   leave it at 1. Writes between those points may give either value, since
+   the take cannot be seen at the ports.
+
+``+test=staging_pictures``, ``staging_withdraw``, ``staging_axi_reset`` and
+``staging_core_reset`` run the parts alone for debugging.
 
 
 Test cases

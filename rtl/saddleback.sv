@@ -60,6 +60,8 @@ module saddleback #(
   logic [4:0]        cfg_cr_qp_offset;
   logic [3:0][4:0]   cfg_cb_qp_offset_queue;
   logic [3:0][4:0]   cfg_cr_qp_offset_queue;
+  logic              stage_valid;
+  logic              stage_taken;
 
   logic              evt_early_start;
   logic              evt_dropped;
@@ -213,6 +215,8 @@ module saddleback #(
     .cfg_height       (cfg_height),
     .cfg_cb_qp_offset (cfg_cb_qp_offset),
     .cfg_cr_qp_offset (cfg_cr_qp_offset),
+    .stage_valid      (stage_valid),
+    .stage_taken      (stage_taken),
     .evt_early_start  (event_held[0]),
     .evt_dropped      (event_held[1]),
     .evt_fill_error   (event_held[2]),
@@ -232,6 +236,8 @@ module saddleback #(
     .cfg_height             (cfg_height),
     .cfg_cb_qp_offset       (cfg_cb_qp_offset),
     .cfg_cr_qp_offset       (cfg_cr_qp_offset),
+    .stage_valid            (stage_valid),
+    .stage_taken            (stage_taken),
     .cfg_cb_qp_offset_queue (cfg_cb_qp_offset_queue),
     .cfg_cr_qp_offset_queue (cfg_cr_qp_offset_queue),
     .pic_done               (pic_done),

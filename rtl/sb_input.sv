@@ -13,6 +13,8 @@ module sb_input (
   input  logic [13:0]      cfg_height,
   input  logic [4:0]       cfg_cb_qp_offset,
   input  logic [4:0]       cfg_cr_qp_offset,
+  input  logic             stage_valid,
+  output logic             stage_taken,
   output logic [3:0][4:0]  cfg_cb_qp_offset_queue,
   output logic [3:0][4:0]  cfg_cr_qp_offset_queue,
   input  logic             pic_done,
@@ -41,7 +43,7 @@ module sb_input (
   output logic [46:0]      block_info
 );
 
-  localparam int PORT_BITS = 160 + 21 + 11 + 11 + 5 + 5;
+  localparam int PORT_BITS = 160 + 21;
   localparam int RECORD_BITS = 160 + 2 + 4 + 4 + 4 + 1 + 1 + 1 + 2 + 7 + 1 + 1 + 1 + 47;
   localparam int BLOCK_BITS = RECORD_BITS + 9 + 7;
   localparam logic [159:0] FILLER_DATA = {16{10'd512}};
@@ -60,8 +62,7 @@ module sb_input (
     .scan_en      (scan_en),
     .in_valid     (dec_valid),
     .in_ready     (dec_ready),
-    .in_data      ({cfg_cr_qp_offset, cfg_cb_qp_offset, cfg_height[13:3], cfg_width[13:3],
-                   dec_side[20:0], dec_data}),
+    .in_data      ({dec_side[20:0], dec_data}),
     .out_valid    (port_valid),
     .out_ready    (port_ready),
     .out_data     (port_entry)
@@ -88,10 +89,10 @@ module sb_input (
   assign in_beta_offset = port_entry[175:172];
   assign in_tc_offset = port_entry[179:176];
   assign in_start = port_entry[180];
-  assign in_width8 = port_entry[191:181];
-  assign in_height8 = port_entry[202:192];
-  assign in_cb_qp_offset = port_entry[207:203];
-  assign in_cr_qp_offset = port_entry[212:208];
+  assign in_width8 = cfg_width[13:3];
+  assign in_height8 = cfg_height[13:3];
+  assign in_cb_qp_offset = cfg_cb_qp_offset;
+  assign in_cr_qp_offset = cfg_cr_qp_offset;
 
   logic advance;
 
@@ -130,6 +131,7 @@ module sb_input (
   logic normal_block;
   logic drop;
   logic take_start;
+  logic stage_ready;
   logic early_start;
   logic emit;
   logic emit_filler;
@@ -137,7 +139,8 @@ module sb_input (
   // a start block waits one cycle in the port buffer while the picture geometry is loaded
   assign normal_block = port_valid && picture_open && !filling && (!in_start || start_taken);
   assign drop = port_valid && !picture_open && !in_start;
-  assign take_start = port_valid && in_start && !picture_open && !entry_busy[entry_next];
+  assign stage_ready = stage_valid && !stage_taken;
+  assign take_start = port_valid && in_start && !picture_open && !entry_busy[entry_next] && stage_ready;
   assign early_start = port_valid && in_start && picture_open && !start_taken && !filling;
   assign emit_filler = filling;
   assign emit = advance && (filling || normal_block);
@@ -348,6 +351,12 @@ module sb_input (
         left_disable[left_index] <= disable_now;
       end
     end
+  end
+
+  // The take stays flagged until the register is seen cleared, so one staged set serves one picture.
+  // It has no core reset, because a core reset between the take and the clear must not revive the set.
+  always_ff @(posedge clk) begin
+    stage_taken <= (stage_taken || (advance && take_start)) && stage_valid;
   end
 
   // configuration queue, entries freed in any order by picture completion

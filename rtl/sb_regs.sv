@@ -25,6 +25,8 @@ module sb_regs (
   output logic [13:0] cfg_height,
   output logic [4:0]  cfg_cb_qp_offset,
   output logic [4:0]  cfg_cr_qp_offset,
+  output logic        stage_valid,
+  input  logic        stage_taken,
 
   input  logic        evt_early_start,
   input  logic        evt_dropped,
@@ -38,6 +40,7 @@ module sb_regs (
   localparam logic [11:0] ADDR_STATUS    = 12'h00c;
   localparam logic [11:0] ADDR_EPOCH     = 12'h010;
   localparam logic [11:0] ADDR_SCRATCH   = 12'h014;
+  localparam logic [11:0] ADDR_STAGE     = 12'h018;
   localparam logic [31:0] ID_VALUE       = 32'h5342_4446;
   localparam logic [13:0] SIZE_MIN       = 14'd64;
   localparam logic [13:0] SIZE_MAX       = 14'd8192;
@@ -68,6 +71,7 @@ module sb_regs (
   logic [2:0]  status_clear;
   logic [31:0] scratch;
   logic [31:0] read_value;
+  logic        settings_write;
 
   // registered reset
   always_ff @(posedge clk_axi) begin
@@ -166,6 +170,9 @@ module sb_regs (
   assign chroma_qp = {cfg_cr_qp_offset, 3'd0, cfg_cb_qp_offset};
   assign status_clear = (write_now && aw_addr == ADDR_STATUS) ? (w_data[2:0] & {3{w_strb[0]}}) : 3'd0;
 
+  // a staged set ignores writes, so the core never takes it half written
+  assign settings_write = write_now && !stage_valid;
+
   // register file
   always_ff @(posedge clk_axi) begin
     if (axi_rst) begin
@@ -177,12 +184,16 @@ module sb_regs (
     end else if (write_now) begin
       case (aw_addr)
         ADDR_PIC_SIZE: begin
-          cfg_width  <= width_merged;
-          cfg_height <= height_merged;
+          if (settings_write) begin
+            cfg_width  <= width_merged;
+            cfg_height <= height_merged;
+          end
         end
         ADDR_CHROMA_QP: begin
-          cfg_cb_qp_offset <= chroma_qp_merged[4:0];
-          cfg_cr_qp_offset <= chroma_qp_merged[12:8];
+          if (settings_write) begin
+            cfg_cb_qp_offset <= chroma_qp_merged[4:0];
+            cfg_cr_qp_offset <= chroma_qp_merged[12:8];
+          end
         end
         ADDR_SCRATCH: begin
           scratch <= (scratch & ~byte_mask) | (w_data & byte_mask);
@@ -190,6 +201,17 @@ module sb_regs (
         default: begin
         end
       endcase
+    end
+  end
+
+  // staging set valid, the core's take wins over a write
+  always_ff @(posedge clk_axi) begin
+    if (axi_rst) begin
+      stage_valid <= 1'b0;
+    end else if (stage_taken) begin
+      stage_valid <= 1'b0;
+    end else if (write_now && aw_addr == ADDR_STAGE && w_strb[0]) begin
+      stage_valid <= w_data[0];
     end
   end
 
@@ -211,6 +233,7 @@ module sb_regs (
       ADDR_STATUS:    read_value = {29'd0, status};
       ADDR_EPOCH:     read_value = {29'd0, epoch};
       ADDR_SCRATCH:   read_value = scratch;
+      ADDR_STAGE:     read_value = {31'd0, stage_valid};
       default:        read_value = 32'd0;
     endcase
   end

@@ -13,6 +13,11 @@ module saddleback_tb;
   localparam int ERROR_LIMIT = 40;
   localparam int AXI_TIMEOUT = 256;
   localparam int CTB_BLOCKS = 384;
+  localparam int POLL_GAP = 16;
+  localparam int POLL_LIMIT = 64;
+  localparam int TAKE_CYCLES = 16;
+  localparam int COLLISION_STEPS = 14;
+  localparam int COLLISION_LEAD = 6;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_PIC_SIZE = 12'h004;
@@ -20,6 +25,7 @@ module saddleback_tb;
   localparam logic [11:0] ADDR_STATUS = 12'h00c;
   localparam logic [11:0] ADDR_EPOCH = 12'h010;
   localparam logic [11:0] ADDR_SCRATCH = 12'h014;
+  localparam logic [11:0] ADDR_STAGE = 12'h018;
 
   localparam logic [31:0] ID_VALUE = 32'h5342_4446;
   localparam logic [31:0] PIC_SIZE_RESET = 32'h0438_0780;
@@ -98,6 +104,7 @@ module saddleback_tb;
   logic [31:0]  meta [0:3];
   logic [191:0] stream [0:STREAM_MAX-1];
   logic [63:0]  pictures [0:PICTURES_MAX-1];
+  logic [63:0]  other_pictures [0:PICTURES_MAX-1];
   logic [175:0] expected [0:EXPECTED_MAX-1];
   logic [79:0]  tails [0:TAILS_MAX-1];
   int           stream_count;
@@ -109,14 +116,22 @@ module saddleback_tb;
   bit           ctb_table_valid;
   int           hold_point [0:PICTURES_MAX-1];
   int           hold_count;
+  int           picture_stream [0:PICTURES_MAX-1];
+  int           picture_expected [0:PICTURES_MAX-1];
+  int           first_tag_count;
+
+  // pictures played from the loaded case
+  int           picture_begin;
+  int           picture_end;
+  int           stream_end;
+  int           expected_end;
+  int           stage_limit;
+  bit           early_take_reported;
 
   // decoder agent
   bit           dec_run;
   int           dec_next;
   int           dec_gap_percent;
-  int           dec_pictures_sent;
-  bit           dec_settings_done;
-  bit           dec_in_settings;
   longint       accept_cycle [0:STREAM_MAX-1];
   longint       dec_total;
   longint       dec_first_cycle;
@@ -155,8 +170,17 @@ module saddleback_tb;
   longint       fill_total;
   int unsigned  spill_random;
 
+  // software thread
+  bit           soft_run;
+  int           soft_next;
+  bit           soft_staged;
+
   // axi master
   bit           axi_busy;
+  longint       read_address_cycle;
+  longint       read_response_cycle;
+  longint       write_taken_cycle;
+  longint       write_response_cycle;
   logic [31:0]  shadow_pic_size;
   logic [31:0]  shadow_chroma_qp;
   logic [31:0]  shadow_scratch;
@@ -338,6 +362,9 @@ module saddleback_tb;
         fatal($sformatf("case %s: stream line %0d unreadable", name, index));
       end
       if (stream[index][180]) begin
+        if (count < PICTURES_MAX) begin
+          picture_stream[count] = index;
+        end
         count++;
       end
     end
@@ -370,6 +397,7 @@ module saddleback_tb;
 
     // SAO hold points shortly before every picture end
     hold_count = 0;
+    first_tag_count = 0;
     first = 0;
     for (int index = 0; index < expected_count; index++) begin
       if ($isunknown(expected[index])) begin
@@ -377,6 +405,10 @@ module saddleback_tb;
       end
       if (expected[index][164]) begin
         first = index;
+        if (first_tag_count < PICTURES_MAX) begin
+          picture_expected[first_tag_count] = index;
+        end
+        first_tag_count++;
       end
       if (expected[index][165] && hold_count < PICTURES_MAX) begin
         hold_point[hold_count] = (index - 40 > first) ? index - 40 : first;
@@ -425,9 +457,11 @@ module saddleback_tb;
       #(drive_ns);
       if (address_taken) begin
         s_axi_awvalid = 1'b0;
+        write_taken_cycle = cycle;
       end
       if (data_taken) begin
         s_axi_wvalid = 1'b0;
+        write_taken_cycle = cycle;
       end
       waited++;
       if (waited == gap && order == 1) begin
@@ -452,6 +486,7 @@ module saddleback_tb;
       waited++;
       if (response_taken) begin
         s_axi_bready = 1'b0;
+        write_response_cycle = cycle;
       end else if (waited >= response_delay) begin
         s_axi_bready = 1'b1;
       end
@@ -481,6 +516,7 @@ module saddleback_tb;
       #(drive_ns);
       if (address_taken) begin
         s_axi_arvalid = 1'b0;
+        read_address_cycle = cycle;
       end
       waited++;
       if (waited > AXI_TIMEOUT) begin
@@ -500,6 +536,7 @@ module saddleback_tb;
       waited++;
       if (response_taken) begin
         s_axi_rready = 1'b0;
+        read_response_cycle = cycle;
       end else if (waited >= response_delay) begin
         s_axi_rready = 1'b1;
       end
@@ -606,21 +643,28 @@ module saddleback_tb;
     value = data[2:0];
   endtask
 
-  task automatic write_picture_settings(input int picture);
+  function automatic logic [31:0] size_word(input int picture);
     logic [15:0] width;
     logic [15:0] height;
-    logic [7:0] cb_offset;
-    logic [7:0] cr_offset;
     width = pictures[picture][63:48];
     height = pictures[picture][47:32];
+    return {2'b00, height[13:0], 2'b00, width[13:0]};
+  endfunction
+
+  function automatic logic [31:0] offset_word(input int picture);
+    logic [7:0] cb_offset;
+    logic [7:0] cr_offset;
     cb_offset = pictures[picture][31:24];
     cr_offset = pictures[picture][23:16];
-    shadow_pic_size = {2'b00, height[13:0], 2'b00, width[13:0]};
-    shadow_chroma_qp = {19'd0, cr_offset[4:0], 3'd0, cb_offset[4:0]};
-    axi_lock();
+    return {19'd0, cr_offset[4:0], 3'd0, cb_offset[4:0]};
+  endfunction
+
+  // the caller holds the AXI port
+  task automatic write_settings(input int picture);
+    shadow_pic_size = size_word(picture);
+    shadow_chroma_qp = offset_word(picture);
     write_register(ADDR_PIC_SIZE, shadow_pic_size);
     write_register(ADDR_CHROMA_QP, shadow_chroma_qp);
-    axi_unlock();
   endtask
 
   // decoder port
@@ -642,22 +686,11 @@ module saddleback_tb;
         dec_total++;
         progress_cycle = cycle;
         dec_next++;
-        dec_settings_done = 1'b0;
         dec_valid = 1'b0;
       end
-      if (dec_run && !dec_valid && dec_next < stream_count) begin
-        if (stream[dec_next][180] && !dec_settings_done) begin
-          dec_in_settings = 1'b1;
-          if (dec_pictures_sent >= picture_count) begin
-            fatal("more start flags than pictures");
-          end
-          write_picture_settings(dec_pictures_sent);
-          dec_pictures_sent++;
-          dec_settings_done = 1'b1;
-          dec_in_settings = 1'b0;
-        end
+      if (dec_run && !dec_valid && dec_next < stream_end) begin
         dec_random = xorshift(dec_random);
-        if (dec_run && dec_random % 100 >= dec_gap_percent) begin
+        if (dec_random % 100 >= dec_gap_percent) begin
           dec_valid = 1'b1;
           {dec_side, dec_data} = stream[dec_next];
         end
@@ -665,13 +698,100 @@ module saddleback_tb;
     end
   end
 
+  function automatic int picture_of(input int index);
+    int picture;
+    picture = 0;
+    while (picture + 1 < picture_count && picture + 1 < PICTURES_MAX && picture_stream[picture + 1] <= index) begin
+      picture++;
+    end
+    return picture;
+  endfunction
+
+  // one error for each case
+  task automatic report_early_take(input int picture, input string what);
+    if (!early_take_reported) begin
+      early_take_reported = 1'b1;
+      report_error($sformatf("staging: case %s, picture %0d: %0d blocks taken from its start block on, %s",
+                             case_name, picture, dec_next - picture_stream[picture], what));
+    end
+  endtask
+
+  // While a picture's set is not staged, its start block and one more block
+  // may be taken, and dec_ready must then stay low.
+  initial begin
+    int picture;
+    forever begin
+      @(posedge clk);
+      if (checks_on && dec_next < stream_end) begin
+        picture = picture_of(dec_next);
+        if (picture >= stage_limit && dec_next - picture_stream[picture] >= 2 && dec_ready !== 1'b0) begin
+          report_early_take(picture, $sformatf("dec_ready %b before STAGE was written 1", dec_ready));
+        end
+      end
+    end
+  end
+
+  // Software stages one picture's settings at a time and writes the next set
+  // only after STAGE reads 0. It runs apart from the decoder port, so a start
+  // block can reach the port before its set is staged.
+  initial begin
+    logic [31:0] data;
+    bit waiting;
+    forever begin
+      wait_control();
+      if (soft_run && (soft_staged || soft_next < picture_end)) begin
+        axi_lock();
+        waiting = 1'b0;
+        if (soft_run && soft_staged) begin
+          axi_read(ADDR_STAGE, data, 0);
+          if ($isunknown(data) || data[31:1] !== 31'd0) begin
+            report_error($sformatf("STAGE reads 0x%08h", data));
+          end
+          if (data[0] === 1'b0) begin
+            if (dec_next <= picture_stream[soft_next - 1]) begin
+              report_error($sformatf("case %s: STAGE reads 0 before the start block of picture %0d was taken",
+                                     case_name, soft_next - 1));
+            end
+            soft_staged = 1'b0;
+          end else begin
+            waiting = 1'b1;
+          end
+        end else if (soft_run && soft_next < picture_end) begin
+          write_settings(soft_next);
+          stage_limit = soft_next + 1;
+          write_register(ADDR_STAGE, 32'd1);
+          soft_staged = 1'b1;
+          soft_next++;
+        end
+        axi_unlock();
+        if (waiting) begin
+          wait_cycles(POLL_GAP);
+        end
+      end
+    end
+  end
+
+  // An AXI reset clears STAGE and the registers, so a set that no start block
+  // took before it is staged again. The caller holds the AXI port.
+  task automatic software_after_axi_reset();
+    shadow_pic_size = PIC_SIZE_RESET;
+    shadow_chroma_qp = 32'd0;
+    if (soft_staged) begin
+      soft_staged = 1'b0;
+      if (dec_next <= picture_stream[soft_next - 1]) begin
+        soft_next--;
+        stage_limit = soft_next;
+      end
+    end
+  endtask
+
   // sao port
   task automatic check_sao(input logic [15:0] tag, input logic [159:0] data);
     logic [15:0] expected_tag;
     logic [159:0] expected_data;
-    if (sao_next >= expected_count) begin
+    if (sao_next >= expected_end) begin
       report_error($sformatf("case %s: SAO transfer %0d beyond the %0d expected (tag 0x%04h, %s)",
-                             case_name, sao_next, expected_count, tag, tag_text(tag)));
+                             case_name, sao_next, expected_end, tag, tag_text(tag)));
       sao_next++;
       return;
     end
@@ -921,32 +1041,64 @@ module saddleback_tb;
   end
 
   // case control
-  task automatic start_case(input string name);
+  task automatic load_pictures(input string name, input int first, input int count);
     load_case(name);
-    sao_next = 0;
-    sao_picture = -1;
+    if (count == 0) begin
+      count = picture_count - first;
+    end
+    picture_begin = first;
+    picture_end = first + count;
+    if (first == 0 && picture_end == picture_count) begin
+      stream_end = stream_count;
+      expected_end = expected_count;
+      sao_next = 0;
+    end else if (first < 0 || count < 1 || picture_end > picture_count || first_tag_count != picture_count) begin
+      fatal($sformatf("case %s: pictures %0d to %0d cannot be played alone", name, first, picture_end - 1));
+    end else begin
+      stream_end = (picture_end < picture_count) ? picture_stream[picture_end] : stream_count;
+      expected_end = (picture_end < picture_count) ? picture_expected[picture_end] : expected_count;
+      sao_next = picture_expected[first];
+    end
+    sao_picture = first - 1;
     sao_hold_index = 0;
+    while (sao_hold_index < hold_count && hold_point[sao_hold_index] < sao_next) begin
+      sao_hold_index++;
+    end
     sao_hold_left = 0;
     tail_next = 0;
     spill_case_count = 0;
-    dec_next = 0;
-    dec_pictures_sent = 0;
-    dec_settings_done = 1'b0;
+    dec_next = picture_stream[first];
+    stage_limit = first;
+    early_take_reported = 1'b0;
+  endtask
+
+  task automatic start_case(input string name);
+    axi_lock();
+
+    // a set that the last case staged and never used would go to this case's first picture
+    if (soft_staged) begin
+      write_register(ADDR_STAGE, 32'd0);
+      soft_staged = 1'b0;
+    end
+    load_pictures(name, 0, 0);
+    soft_next = picture_begin;
+    soft_run = 1'b1;
+    axi_unlock();
     dec_run = 1'b1;
   endtask
 
   task automatic wait_case_done();
     progress_cycle = cycle;
-    while (dec_next < stream_count || sao_next < expected_count || fill_count > 0) begin
+    while (dec_next < stream_end || sao_next < expected_end || fill_count > 0) begin
       wait_control();
       if (cycle - progress_cycle > idle_limit) begin
         fatal($sformatf("case %s: no progress for %0d cycles (decoder %0d of %0d, SAO %0d of %0d, %0d fills waiting)",
-                        case_name, idle_limit, dec_next, stream_count, sao_next, expected_count, fill_count));
+                        case_name, idle_limit, dec_next, stream_end, sao_next, expected_end, fill_count));
       end
     end
     wait_cycles(200);
-    if (sao_next != expected_count) begin
-      report_error($sformatf("case %s: %0d SAO transfers, expected %0d", case_name, sao_next, expected_count));
+    if (sao_next != expected_end) begin
+      report_error($sformatf("case %s: %0d SAO transfers, expected %0d", case_name, sao_next, expected_end));
     end
     $display("case %s: %0d SAO blocks checked, %0d spills, done at cycle %0d", case_name, sao_next,
              spill_case_count, cycle);
@@ -966,15 +1118,6 @@ module saddleback_tb;
         fatal($sformatf("case %s: decoder stalled at block %0d", case_name, dec_next));
       end
     end
-  endtask
-
-  // Takes the AXI port from the decoder agent between its register writes, so
-  // that no access is in flight when the caller changes resets.
-  task automatic pause_decoder();
-    while (dec_in_settings) begin
-      wait_control();
-    end
-    axi_lock();
   endtask
 
   task automatic core_reset_assert();
@@ -1039,7 +1182,7 @@ module saddleback_tb;
     sao_ready_percent = 80;
     start_case("basic");
     wait_until_accepted(stream_count / 2);
-    pause_decoder();
+    axi_lock();
     shadow_scratch = 32'h5ad0_0b1e;
     write_register(ADDR_SCRATCH, shadow_scratch);
     read_epoch(epoch_before);
@@ -1047,27 +1190,31 @@ module saddleback_tb;
 
     // reset while a block is offered and SAO has output pending
     progress_cycle = cycle;
-    while (!(dec_valid && sao_next > 0 && sao_next < expected_count && !dec_in_settings)) begin
+    while (!(dec_valid && sao_next > 0 && sao_next < expected_end)) begin
       wait_control();
       if (cycle - progress_cycle > idle_limit) begin
         fatal("no point to reset in mid-traffic");
       end
     end
-    $display("core reset at cycle %0d: decoder block %0d of %0d, SAO block %0d of %0d", cycle, dec_next, stream_count,
-             sao_next, expected_count);
+    $display("core reset at cycle %0d: decoder block %0d of %0d, SAO block %0d of %0d", cycle, dec_next, stream_end,
+             sao_next, expected_end);
     core_reset_assert();
     dec_run = 1'b0;
-    pause_decoder();
+    axi_lock();
     expect_register(ADDR_PIC_SIZE, shadow_pic_size, "PIC_SIZE kept through a core reset");
     expect_register(ADDR_CHROMA_QP, shadow_chroma_qp, "CHROMA_QP kept through a core reset");
     expect_register(ADDR_SCRATCH, shadow_scratch, "SCRATCH kept through a core reset");
     axi_unlock();
 
-    // the first block of the next picture waits at the port through the reset
+    // the first block of the next picture waits at the port through the reset, with its set staged
     dec_valid = 1'b0;
     start_case("small");
-    while (!(dec_valid && dec_next == 0)) begin
+    progress_cycle = cycle;
+    while (!(dec_valid && dec_next == 0 && soft_staged)) begin
       wait_control();
+      if (cycle - progress_cycle > idle_limit) begin
+        fatal("case small: settings not staged during the core reset");
+      end
     end
     wait_cycles(4);
     rst_n = 1'b1;
@@ -1085,6 +1232,16 @@ module saddleback_tb;
     end
   endtask
 
+  // the caller holds the AXI port
+  task automatic axi_reset_pulse();
+    axi_edge();
+    #(drive_ns);
+    s_axi_aresetn = 1'b0;
+    repeat (4) axi_edge();
+    #(drive_ns);
+    s_axi_aresetn = 1'b1;
+  endtask
+
   task automatic run_reset_axi();
     int second_start;
     longint release_cycle;
@@ -1098,22 +1255,18 @@ module saddleback_tb;
       end
     end
     wait_until_accepted(second_start + 64 < stream_count ? second_start + 64 : stream_count / 2);
-    pause_decoder();
+    axi_lock();
     shadow_scratch = 32'h600d_cafe;
     write_register(ADDR_SCRATCH, shadow_scratch);
     expect_register(ADDR_SCRATCH, shadow_scratch, "SCRATCH before the AXI reset");
-    if (sao_next >= expected_count) begin
+    if (sao_next >= expected_end) begin
       report_error("AXI reset test: pictures were complete before the reset");
     end
-    $display("AXI reset at cycle %0d: decoder block %0d of %0d, SAO block %0d of %0d", cycle, dec_next, stream_count,
-             sao_next, expected_count);
+    $display("AXI reset at cycle %0d: decoder block %0d of %0d, SAO block %0d of %0d", cycle, dec_next, stream_end,
+             sao_next, expected_end);
 
-    axi_edge();
-    #(drive_ns);
-    s_axi_aresetn = 1'b0;
-    repeat (4) axi_edge();
-    #(drive_ns);
-    s_axi_aresetn = 1'b1;
+    axi_reset_pulse();
+    software_after_axi_reset();
 
     // first clk_axi cycle after the reset ends
     release_cycle = cycle;
@@ -1127,6 +1280,7 @@ module saddleback_tb;
     expect_register(ADDR_CHROMA_QP, 32'd0, "CHROMA_QP after the AXI reset");
     expect_register(ADDR_STATUS, 32'd0, "STATUS after the AXI reset");
     expect_register(ADDR_EPOCH, 32'd0, "EPOCH after the AXI reset");
+    expect_register(ADDR_STAGE, 32'd0, "STAGE after the AXI reset");
     epoch_now = 3'd0;
     axi_unlock();
 
@@ -1152,7 +1306,7 @@ module saddleback_tb;
     fill_open = 1'b0;
     start_case("spill");
     progress_cycle = cycle;
-    while (fill_count < 32 || dec_in_settings) begin
+    while (fill_count < 32) begin
       wait_control();
       if (cycle - progress_cycle > idle_limit) begin
         fatal($sformatf("case spill: %0d tails outside after %0d blocks, too few to reset against", fill_count,
@@ -1164,7 +1318,7 @@ module saddleback_tb;
     dec_run = 1'b0;
     fill_open = 1'b1;
     wait_cycles(8);
-    pause_decoder();
+    axi_lock();
     axi_unlock();
     dec_valid = 1'b0;
     fill_open = 1'b0;
@@ -1226,6 +1380,9 @@ module saddleback_tb;
     spill_ready_percent = 80;
     wait_case_done();
     expect_status(32'd0, "STATUS after the spill port was held");
+
+    // flat areas must not spill at all
+    run_flat();
   endtask
 
   // the first CTB row ends with its flush window
@@ -1297,6 +1454,7 @@ module saddleback_tb;
     expect_register(ADDR_CHROMA_QP, 32'd0, "CHROMA_QP reset");
     expect_register(ADDR_STATUS, 32'd0, "STATUS reset");
     expect_register(ADDR_SCRATCH, 32'd0, "SCRATCH reset");
+    expect_register(ADDR_STAGE, 32'd0, "STAGE reset");
     read_epoch(epoch);
 
     // read-only and unmapped addresses
@@ -1307,7 +1465,7 @@ module saddleback_tb;
     for (int index = 0; index < 7; index++) begin
       logic [11:0] address;
       case (index)
-        0: address = 12'h018;
+        0: address = 12'h024;
         1: address = 12'h01c;
         2: address = 12'h020;
         3: address = 12'h104;
@@ -1320,6 +1478,15 @@ module saddleback_tb;
     end
     expect_register(ADDR_SCRATCH, 32'd0, "SCRATCH after unmapped writes");
     expect_register(ADDR_PIC_SIZE, PIC_SIZE_RESET, "PIC_SIZE after unmapped writes");
+    expect_register(ADDR_STAGE, 32'd0, "STAGE after unmapped writes");
+
+    // STAGE keeps bit 0 only
+    write_register(ADDR_STAGE, 32'hffff_fffe);
+    expect_register(ADDR_STAGE, 32'd0, "STAGE after writing 0xfffffffe");
+    write_register(ADDR_STAGE, 32'hffff_ffff);
+    expect_register(ADDR_STAGE, 32'd1, "STAGE after writing 0xffffffff");
+    write_register(ADDR_STAGE, 32'd0);
+    expect_register(ADDR_STAGE, 32'd0, "STAGE after writing 0");
 
     // write strobes
     write_register(ADDR_SCRATCH, 32'hdead_beef);
@@ -1435,6 +1602,448 @@ module saddleback_tb;
     expect_status(32'd0, "STATUS after the workload");
   endtask
 
+  // staging register
+  task automatic read_settings(input string name, input int picture, output logic [31:0] size,
+                               output logic [31:0] offsets);
+    logic [15:0] width;
+    logic [15:0] height;
+    logic [7:0] cb_offset;
+    logic [7:0] cr_offset;
+    check_file({case_root, "/", name, "/pictures.hex"});
+    other_pictures[picture] = '1;
+    $readmemh({case_root, "/", name, "/pictures.hex"}, other_pictures, 0, picture);
+    if (other_pictures[picture] === '1) begin
+      fatal($sformatf("case %s: no picture %0d in pictures.hex", name, picture));
+    end
+    {width, height, cb_offset, cr_offset} = other_pictures[picture][63:16];
+    size = {2'b00, height[13:0], 2'b00, width[13:0]};
+    offsets = {19'd0, cr_offset[4:0], 3'd0, cb_offset[4:0]};
+  endtask
+
+  task automatic stage_picture(input int picture, output longint response_cycle);
+    axi_lock();
+    write_settings(picture);
+    stage_limit = picture + 1;
+    write_register(ADDR_STAGE, 32'd1);
+    response_cycle = write_response_cycle;
+    axi_unlock();
+  endtask
+
+  task automatic wait_start_offered(input int picture);
+    int index;
+    longint from;
+    index = picture_stream[picture];
+    from = cycle;
+    while (!(dec_valid && dec_next == index) && dec_next <= index) begin
+      wait_control();
+      if (cycle - from > idle_limit) begin
+        fatal($sformatf("staging: start block of picture %0d never offered", picture));
+      end
+    end
+  endtask
+
+  task automatic expect_start_waits(input int picture, input int cycles, input string what);
+    repeat (cycles) begin
+      if (dec_next > picture_stream[picture] + 2) begin
+        report_early_take(picture, what);
+        return;
+      end
+      wait_control();
+    end
+  endtask
+
+  task automatic show_early_blocks(input int picture);
+    int index;
+    index = picture_stream[picture];
+    if (dec_next > index) begin
+      $display("staging: blocks of picture %0d taken before STAGE was written 1: %0d, the last at cycle %0d",
+               picture, dec_next - index, accept_cycle[dec_next - 1]);
+    end else begin
+      $display("staging: no block of picture %0d taken before STAGE was written 1", picture);
+    end
+  endtask
+
+  // STAGE is polled until it reads 0. A read returns the value at the edge at
+  // which the slave performs it, which is never before its address is taken,
+  // so every read whose address is taken more than TAKE_CYCLES after the later
+  // of the start block's handshake and the B response of the write of 1 must
+  // return 0. A read that returns 0 must end after that handshake.
+  task automatic expect_stage_cleared(input int picture, input longint write_cycle);
+    logic [31:0] data;
+    int index;
+    int polls;
+    bit taken;
+    longint reference;
+
+    index = picture_stream[picture];
+    polls = 0;
+    reference = 0;
+    axi_lock();
+    do begin
+      axi_read(ADDR_STAGE, data, 0);
+      polls++;
+      taken = dec_next > index && accept_cycle[index] < read_response_cycle;
+      if (taken) begin
+        reference = (accept_cycle[index] > write_cycle) ? accept_cycle[index] : write_cycle;
+      end
+      if ($isunknown(data) || data[31:1] !== 31'd0) begin
+        report_error($sformatf("staging: STAGE reads 0x%08h", data));
+        break;
+      end
+      if (data[0] === 1'b0 && !taken) begin
+        report_error($sformatf("staging: STAGE reads 0 at cycle %0d before the start block of picture %0d was taken",
+                               read_response_cycle, picture));
+        break;
+      end
+      if (data[0] === 1'b1 && taken && read_address_cycle > reference + TAKE_CYCLES) begin
+        report_error($sformatf("staging: STAGE still reads 1 with its read address taken %0d cycles after the start block of picture %0d and the write of 1, more than %0d",
+                               read_address_cycle - reference, picture, TAKE_CYCLES));
+        break;
+      end
+      if (polls >= POLL_LIMIT) begin
+        report_error($sformatf("staging: STAGE still reads 1 after %0d reads, start block of picture %0d %s", polls,
+                               picture, taken ? "taken" : "not taken"));
+        break;
+      end
+    end while (data[0] !== 1'b0);
+    axi_unlock();
+    if (data === 32'd0 && taken) begin
+      $display("staging: STAGE reads 0 at read %0d, its address taken %0d cycles after the start block of picture %0d and the write of 1",
+               polls, read_address_cycle - reference, picture);
+    end
+  endtask
+
+  // picture 0 is staged before its stream starts and picture 1 meets the port unstaged
+  task automatic run_staging_pictures();
+    logic [31:0] next_size;
+    logic [31:0] next_offsets;
+    longint offered_cycle;
+    longint staged_cycle;
+
+    dec_run = 1'b0;
+    load_pictures("b2b", 0, 2);
+    next_size = size_word(1);
+    next_offsets = offset_word(1);
+
+    // writes to a staged set are ignored
+    axi_lock();
+    expect_register(ADDR_STAGE, 32'd0, "staging: STAGE before picture 0 is staged");
+    write_settings(0);
+    stage_limit = 1;
+    write_register(ADDR_STAGE, 32'd1);
+    staged_cycle = write_response_cycle;
+    expect_register(ADDR_STAGE, 32'd1, "staging: STAGE after picture 0 is staged");
+    write_register(ADDR_PIC_SIZE, next_size);
+    write_register(ADDR_CHROMA_QP, next_offsets);
+    expect_register(ADDR_PIC_SIZE, shadow_pic_size, "staging: PIC_SIZE written while STAGE is 1");
+    expect_register(ADDR_CHROMA_QP, shadow_chroma_qp, "staging: CHROMA_QP written while STAGE is 1");
+    axi_unlock();
+    dec_run = 1'b1;
+    expect_stage_cleared(0, staged_cycle);
+
+    // picture 0 drains while the start block of picture 1 waits
+    wait_start_offered(1);
+    offered_cycle = cycle;
+    if (sao_next >= picture_expected[1]) begin
+      report_error("staging: picture 0 was complete at SAO before the start block of picture 1 was offered");
+    end
+    $display("staging: start block of picture 1 offered at cycle %0d, SAO at block %0d of picture 0's %0d", cycle,
+             sao_next, picture_expected[1]);
+    axi_lock();
+    expect_register(ADDR_STAGE, 32'd0, "staging: STAGE while the start block of picture 1 waits");
+    axi_unlock();
+    while (sao_next < picture_expected[1] || cycle - offered_cycle < 200) begin
+      wait_control();
+      if (cycle - offered_cycle > idle_limit) begin
+        fatal($sformatf("staging: picture 0 stopped at SAO block %0d of %0d while the start block of picture 1 waited",
+                        sao_next, picture_expected[1]));
+      end
+    end
+    $display("staging: picture 0 complete at SAO at cycle %0d while the start block of picture 1 waited", cycle);
+
+    // two writes with a pause between them, then the set is staged
+    axi_lock();
+    write_register(ADDR_PIC_SIZE, next_size);
+    axi_unlock();
+    expect_start_waits(1, 100, "after PIC_SIZE alone was written");
+    axi_lock();
+    write_register(ADDR_CHROMA_QP, next_offsets);
+    expect_register(ADDR_PIC_SIZE, next_size, "staging: PIC_SIZE of picture 1");
+    expect_register(ADDR_CHROMA_QP, next_offsets, "staging: CHROMA_QP of picture 1");
+    shadow_pic_size = next_size;
+    shadow_chroma_qp = next_offsets;
+    axi_unlock();
+    expect_start_waits(1, 100, "after both settings were written and before STAGE was written 1");
+    show_early_blocks(1);
+    axi_lock();
+    stage_limit = 2;
+    write_register(ADDR_STAGE, 32'd1);
+    staged_cycle = write_response_cycle;
+    axi_unlock();
+    expect_stage_cleared(1, staged_cycle);
+    wait_case_done();
+  endtask
+
+  task automatic run_staging_withdraw();
+    logic [31:0] other_size;
+    logic [31:0] other_offsets;
+    longint staged_cycle;
+
+    dec_run = 1'b0;
+    read_settings("b2b", 1, other_size, other_offsets);
+    load_pictures("small", 0, 1);
+
+    // a set of another picture is staged and withdrawn
+    axi_lock();
+    write_register(ADDR_PIC_SIZE, other_size);
+    write_register(ADDR_CHROMA_QP, other_offsets);
+    write_register(ADDR_STAGE, 32'd1);
+    expect_register(ADDR_STAGE, 32'd1, "staging: STAGE before the withdrawal");
+    write_register(ADDR_STAGE, 32'd0);
+    expect_register(ADDR_STAGE, 32'd0, "staging: STAGE after the withdrawal");
+    axi_unlock();
+    dec_run = 1'b1;
+    wait_start_offered(0);
+    expect_start_waits(0, 300, "after its set was withdrawn");
+    show_early_blocks(0);
+
+    axi_lock();
+    write_settings(0);
+    expect_register(ADDR_PIC_SIZE, shadow_pic_size, "staging: PIC_SIZE written after the withdrawal");
+    expect_register(ADDR_CHROMA_QP, shadow_chroma_qp, "staging: CHROMA_QP written after the withdrawal");
+    stage_limit = 1;
+    write_register(ADDR_STAGE, 32'd1);
+    staged_cycle = write_response_cycle;
+    axi_unlock();
+    expect_stage_cleared(0, staged_cycle);
+    wait_case_done();
+  endtask
+
+  // picture 0 of the errors case lacks one block, so the start block of picture 1 cuts it short
+  task automatic run_staging_early_start();
+    longint staged_cycle;
+    longint offered_cycle;
+
+    dec_run = 1'b0;
+    load_pictures("errors", 0, 2);
+    stage_picture(0, staged_cycle);
+    dec_run = 1'b1;
+    expect_stage_cleared(0, staged_cycle);
+
+    // fillers complete picture 0 while picture 1 waits unstaged
+    wait_start_offered(1);
+    offered_cycle = cycle;
+    while (sao_next < picture_expected[1]) begin
+      wait_control();
+      if (cycle - offered_cycle > idle_limit) begin
+        fatal($sformatf("staging: picture 0 of errors not completed with fillers while picture 1 waited (SAO block %0d of %0d)",
+                        sao_next, picture_expected[1]));
+      end
+    end
+    $display("staging: picture 0 of errors complete at SAO %0d cycles after the early start block was offered",
+             cycle - offered_cycle);
+    expect_start_waits(1, 100, "after its start block cut picture 0 short");
+    axi_lock();
+    expect_register(ADDR_STATUS, 32'h1, "staging: STATUS while the early start block waits");
+    expect_register(ADDR_STAGE, 32'd0, "staging: STAGE while the early start block waits");
+    axi_unlock();
+    show_early_blocks(1);
+
+    stage_picture(1, staged_cycle);
+    expect_stage_cleared(1, staged_cycle);
+    wait_case_done();
+
+    // the blocks after picture 1 have no start flag and are dropped
+    axi_lock();
+    expect_register(ADDR_STATUS, 32'h3, "staging: STATUS after the errors case");
+    write_register(ADDR_STATUS, 32'h3);
+    expect_register(ADDR_STATUS, 32'd0, "staging: STATUS after clearing");
+    axi_unlock();
+  endtask
+
+  task automatic run_staging_axi_reset();
+    logic [31:0] next_size;
+    logic [31:0] next_offsets;
+    longint staged_cycle;
+
+    dec_run = 1'b0;
+    read_settings("small", 0, next_size, next_offsets);
+    load_pictures("b2b", 2, 1);
+    stage_picture(2, staged_cycle);
+    dec_run = 1'b1;
+    expect_stage_cleared(2, staged_cycle);
+    wait_until_accepted(picture_stream[2] + 96);
+
+    // the next set is staged when the reset comes in mid-traffic
+    axi_lock();
+    write_register(ADDR_PIC_SIZE, next_size);
+    write_register(ADDR_CHROMA_QP, next_offsets);
+    write_register(ADDR_STAGE, 32'd1);
+    expect_register(ADDR_STAGE, 32'd1, "staging: STAGE before the AXI reset");
+    if (dec_next >= stream_end || sao_next >= expected_end) begin
+      report_error("staging: picture 2 was complete before the AXI reset");
+    end
+    $display("staging: AXI reset at cycle %0d, decoder block %0d of %0d, SAO block %0d of %0d", cycle, dec_next,
+             stream_end, sao_next, expected_end);
+    axi_reset_pulse();
+    software_after_axi_reset();
+    expect_register(ADDR_STAGE, 32'd0, "staging: STAGE after the AXI reset");
+    expect_register(ADDR_PIC_SIZE, PIC_SIZE_RESET, "staging: PIC_SIZE after the AXI reset");
+    expect_register(ADDR_CHROMA_QP, 32'd0, "staging: CHROMA_QP after the AXI reset");
+    axi_unlock();
+    wait_case_done();
+
+    // the next start block waits for a new set
+    load_pictures("small", 0, 1);
+    wait_start_offered(0);
+    expect_start_waits(0, 300, "after the AXI reset cleared STAGE");
+    show_early_blocks(0);
+    stage_picture(0, staged_cycle);
+    expect_stage_cleared(0, staged_cycle);
+    wait_case_done();
+  endtask
+
+  task automatic run_staging_core_reset();
+    logic [31:0] next_size;
+    logic [31:0] next_offsets;
+    longint staged_cycle;
+    longint release_cycle;
+
+    dec_run = 1'b0;
+    read_settings("small", 0, next_size, next_offsets);
+    load_pictures("b2b", 2, 1);
+    stage_picture(2, staged_cycle);
+    dec_run = 1'b1;
+    expect_stage_cleared(2, staged_cycle);
+    wait_until_accepted(picture_stream[2] + 96);
+
+    // the next set is staged when the core reset comes in mid-traffic
+    axi_lock();
+    write_register(ADDR_PIC_SIZE, next_size);
+    write_register(ADDR_CHROMA_QP, next_offsets);
+    write_register(ADDR_STAGE, 32'd1);
+    axi_unlock();
+    $display("staging: core reset at cycle %0d, decoder block %0d of %0d, SAO block %0d of %0d", cycle, dec_next,
+             stream_end, sao_next, expected_end);
+    core_reset_assert();
+    dec_run = 1'b0;
+    dec_valid = 1'b0;
+
+    // the start block of the next picture is offered through the reset and takes the kept set
+    load_pictures("small", 0, 1);
+    stage_limit = 1;
+    dec_run = 1'b1;
+    axi_lock();
+    expect_register(ADDR_STAGE, 32'd1, "staging: STAGE during the core reset");
+    expect_register(ADDR_PIC_SIZE, next_size, "staging: PIC_SIZE during the core reset");
+    expect_register(ADDR_CHROMA_QP, next_offsets, "staging: CHROMA_QP during the core reset");
+    axi_unlock();
+    if (!(dec_valid && dec_next == 0)) begin
+      report_error("staging: start block not offered during the core reset");
+    end
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    expect_stage_cleared(0, 0);
+    if (dec_next == 0 || accept_cycle[0] - release_cycle > 64) begin
+      report_error("staging: start block not taken within 64 cycles after the core reset kept its staged set");
+    end
+    axi_lock();
+    read_epoch(epoch_now);
+    axi_unlock();
+    wait_case_done();
+  endtask
+
+  // A second write of 1 to STAGE is moved across the take of a start block, one
+  // clk_axi cycle a step. A core reset after each step drops the opened picture
+  // and keeps the set. The take itself cannot be seen at the ports, so a write
+  // close to it may leave STAGE at 0 or 1, and only writes that end before the
+  // handshake or start after the bound have one outcome.
+  task automatic run_staging_collision();
+    logic [31:0] data;
+    longint handshake;
+    int step;
+
+    dec_run = 1'b0;
+    load_pictures("small", 0, 1);
+    axi_lock();
+    write_settings(0);
+    axi_unlock();
+    step = 0;
+    do begin
+      axi_lock();
+      write_register(ADDR_STAGE, 32'd1);
+      axi_unlock();
+      stage_limit = 1;
+      stream_end = 1;
+      dec_next = 0;
+      fork
+        begin
+          repeat (COLLISION_LEAD) axi_edge();
+          #(drive_ns);
+          dec_run = 1'b1;
+        end
+        begin
+          repeat (step) axi_edge();
+          axi_lock();
+          write_register(ADDR_STAGE, 32'd1);
+          axi_unlock();
+        end
+      join
+      wait_until_accepted(1);
+      dec_run = 1'b0;
+      handshake = accept_cycle[0];
+      while (cycle < handshake + TAKE_CYCLES + 2 || cycle < write_response_cycle + TAKE_CYCLES + 2) begin
+        wait_control();
+      end
+      axi_lock();
+      axi_read(ADDR_STAGE, data, 0);
+      axi_unlock();
+      $display("staging: second write of 1 taken at %0d and answered at %0d cycles from the start block's handshake, STAGE reads %0d",
+               write_taken_cycle - handshake, write_response_cycle - handshake, data);
+      if ($isunknown(data) || data[31:1] !== 31'd0) begin
+        report_error($sformatf("staging: STAGE reads 0x%08h", data));
+      end else if (write_response_cycle < handshake && data[0] !== 1'b0) begin
+        report_error("staging: STAGE reads 1 after a take that followed the second write of 1");
+      end else if (write_taken_cycle > handshake + TAKE_CYCLES && data[0] !== 1'b1) begin
+        report_error($sformatf("staging: STAGE reads 0 after a write of 1 taken %0d cycles after the start block's handshake",
+                               write_taken_cycle - handshake));
+      end
+      if (step == 0 && write_response_cycle >= handshake) begin
+        report_error("staging: the first step's write of 1 did not end before the start block's handshake");
+      end
+
+      core_reset_assert();
+      wait_cycles(4);
+      rst_n = 1'b1;
+      wait_cycles(4);
+      step++;
+      if (step > 3 * TAKE_CYCLES) begin
+        fatal("staging: the second write of 1 never passed the take");
+      end
+    end while (write_taken_cycle <= handshake + TAKE_CYCLES);
+    axi_lock();
+    read_epoch(epoch_now);
+    axi_unlock();
+
+    // the set staged again by the last write goes to the next start block
+    load_pictures("small", 0, 1);
+    stage_limit = 1;
+    dec_run = 1'b1;
+    expect_stage_cleared(0, 0);
+    wait_case_done();
+  endtask
+
+  task automatic run_staging();
+    sao_ready_percent = 100;
+    run_staging_pictures();
+    run_staging_withdraw();
+    run_staging_early_start();
+    run_staging_axi_reset();
+    run_staging_core_reset();
+    run_staging_collision();
+    expect_status(32'd0, "STATUS after the staging run");
+  endtask
+
   // main
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -1475,9 +2084,18 @@ module saddleback_tb;
     dec_run = 1'b0;
     dec_next = 0;
     dec_gap_percent = 0;
-    dec_pictures_sent = 0;
-    dec_settings_done = 1'b0;
-    dec_in_settings = 1'b0;
+    soft_run = 1'b0;
+    soft_next = 0;
+    soft_staged = 1'b0;
+    stage_limit = 0;
+    read_address_cycle = 0;
+    read_response_cycle = 0;
+    write_taken_cycle = 0;
+    write_response_cycle = 0;
+    picture_begin = 0;
+    picture_end = 0;
+    stream_end = 0;
+    expected_end = 0;
     dec_total = 0;
     dec_first_cycle = 0;
     dec_last_cycle = 0;
@@ -1546,6 +2164,13 @@ module saddleback_tb;
       "regs": run_regs();
       "backpressure": run_backpressure();
       "workload": run_workload();
+      "staging": run_staging();
+      "staging_pictures": run_staging_pictures();
+      "staging_withdraw": run_staging_withdraw();
+      "staging_axi_reset": run_staging_axi_reset();
+      "staging_core_reset": run_staging_core_reset();
+      "staging_early_start": run_staging_early_start();
+      "staging_collision": run_staging_collision();
       default: fatal($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

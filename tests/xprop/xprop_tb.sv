@@ -203,8 +203,9 @@ module xprop_tb;
     rst_n = 1'b1;
     repeat (4) wait_edge();
 
-    // picture size, then a read of the identity register
+    // picture size and its staging, then a read of the identity register
     axi_write(12'h004, {2'b00, 14'd64, 2'b00, 14'd64});
+    axi_write(12'h018, 32'd1);
     axi_read(12'h000, identity);
     $display("identity %h", identity);
 

@@ -44,6 +44,11 @@ module front_tb #(
   logic [4:0]   cfg_cr_qp_offset;
   logic [3:0][4:0] cfg_cb_qp_offset_queue;
   logic [3:0][4:0] cfg_cr_qp_offset_queue;
+  logic         stage_valid;
+  logic         stage_taken;
+
+  logic [37:0]  staged_config;
+  logic [37:0]  port_config;
   logic         pic_done;
   logic [1:0]   pic_done_index;
   logic         evt_early_start;
@@ -107,6 +112,8 @@ module front_tb #(
     .cfg_height             (cfg_height),
     .cfg_cb_qp_offset       (cfg_cb_qp_offset),
     .cfg_cr_qp_offset       (cfg_cr_qp_offset),
+    .stage_valid            (stage_valid),
+    .stage_taken            (stage_taken),
     .cfg_cb_qp_offset_queue (cfg_cb_qp_offset_queue),
     .cfg_cr_qp_offset_queue (cfg_cr_qp_offset_queue),
     .pic_done               (pic_done),
@@ -191,10 +198,24 @@ module front_tb #(
   assign entry = (sent < stream_count) ? stream[sent] : '0;
   assign dec_data = entry[159:0];
   assign dec_side = entry[191:160];
-  assign cfg_width = entry[205:192];
-  assign cfg_height = entry[219:206];
-  assign cfg_cb_qp_offset = entry[224:220];
-  assign cfg_cr_qp_offset = entry[229:225];
+  assign port_config = entry[229:192];
+
+  // software stages a start block's settings when it is offered and leaves them until the take;
+  // afterwards the registers show the next transfer's random settings, which no picture may use
+  always_ff @(posedge clk) begin
+    if (stage_taken) begin
+      stage_valid <= 1'b0;
+    end else if (!stage_valid && sent < stream_count && entry[180]) begin
+      stage_valid <= 1'b1;
+      staged_config <= port_config;
+    end
+  end
+
+  initial begin
+    stage_valid = 1'b0;
+  end
+
+  assign {cfg_cr_qp_offset, cfg_cb_qp_offset, cfg_height, cfg_width} = stage_valid ? staged_config : port_config;
 
   logic offer;
 
