@@ -35,10 +35,13 @@ The testbench holds an agent for each interface and a software thread:
 Every run also checks that an output held by a low ready does not change, that
 no port completes a handshake while its logic is in reset, that no control
 output is unknown once reset is over, and that ``STAGE`` never reads 0 before
-the start block of the staged picture has been taken. A case that starts while
-a set is still staged, as after a core reset, first withdraws that set. A
-watchdog stops a run that exceeds its cycle budget or makes no progress for
-20,000 cycles. Every run ends in ``BENCH PASS`` or ``BENCH FAIL``.
+the start block of the staged picture has been taken. While the set of a
+picture is not staged, at most its start block and the block after it may be
+taken, and ``dec_ready`` must stay low from then until ``STAGE`` is written 1.
+A case that starts while a set is still staged, as after a core reset, first
+withdraws that set. A watchdog stops a run that exceeds its cycle budget or
+makes no progress for 20,000 cycles. Every run ends in ``BENCH PASS`` or
+``BENCH FAIL``.
 
 The runs are listed in ``design.json`` and selected with ``+test``. The twelve
 runs take about 15 s together on the RTL, against a budget of 40 s.
@@ -103,7 +106,7 @@ runs take about 15 s together on the RTL, against a budget of 40 s.
      - ``spill``, ``tall``
      - Backpressure on every port while tails spill and return.
    * - ``+test=staging``
-     - ``b2b`` pictures 0 to 2, ``small``
+     - ``b2b`` pictures 0 to 2, ``errors`` pictures 0 and 1, ``small``
      - The staging rule, with the registers written by the run itself. See
        below.
 
@@ -123,33 +126,47 @@ order:
    of the two separate writes of its settings. After ``STAGE`` is written 1
    the rest of the picture is taken, and picture 1 must match its expected
    stream exactly.
-3. ``STAGE`` never reads 0 before the start block's handshake, and a read
-   whose address is sampled more than eight ``clk_axi`` cycles after the
-   later of the handshake and the write of 1 returns 0.
+3. After each write of 1 and each start block, ``STAGE`` is polled with
+   back-to-back reads until it reads 0. No read may return 0 unless its R
+   transfer comes after the start block's handshake. A read whose address is
+   taken more than 16 cycles (eight ``clk_axi`` cycles) after the later of
+   that handshake and the B transfer of the write of 1 must return 0. A read
+   is performed no earlier than its address is taken, and a write no later
+   than its B transfer, so the bound holds whatever the latency of the slave.
+   Every part of the run polls with SAO ready and the previous picture
+   complete, so the pipeline is not stalled.
 4. A staged set of another picture is withdrawn by writing 0 to ``STAGE``.
    The start block of ``small`` then waits for 300 cycles, and the registers
    take the settings of ``small`` before it is staged.
-5. An AXI reset in the middle of picture 2 of ``b2b``, with the set of the
+5. Picture 0 of ``errors`` (128x128) lacks one block, so the start block of
+   picture 1 arrives while picture 0 is incomplete and ``STAGE`` reads 0.
+   Filler blocks must complete picture 0, which must match its expected
+   stream at SAO, and ``STATUS`` must read 1, while at most the start block
+   and one more block of picture 1 are taken. Once staged, picture 1 must
+   match its stream, and the three blocks after it, which carry no start
+   flag, are dropped and set ``STATUS`` bit 1.
+6. An AXI reset in the middle of picture 2 of ``b2b``, with the set of the
    next picture staged, clears ``STAGE`` and the registers, and picture 2
    finishes with its own settings. The start block of ``small`` then waits
    for 300 cycles until its settings are written and staged again.
-6. A core reset in the middle of picture 2 of ``b2b``, with the set of
-   ``small`` staged, leaves ``STAGE`` and the set. After the reset the start
-   block of ``small`` is taken within 64 cycles without any further write,
-   and the picture uses the kept set.
-7. Picture 0 of ``errors``, cut short, is followed by a start block while
-   ``STAGE`` reads 0. The picture is completed with filler blocks and
-   ``STATUS`` bit 0 is set, and the start block then waits until its
-   settings are staged.
-8. A second write of 1 to ``STAGE`` is moved across the take of a start
+7. A core reset in the middle of picture 2 of ``b2b``, with the set of
+   ``small`` staged, leaves ``STAGE`` and the set. The start block of
+   ``small`` is offered through the reset, and ``STAGE`` still reads 1 while
+   the block cannot be taken. After the reset the block is taken within 64
+   cycles without any further write, and the picture uses the kept set.
+8. A second write of 1 to ``STAGE`` is moved across the take of the start
    block of ``small``, one ``clk_axi`` cycle a step, with a core reset after
-   each step. A write that ends before the handshake must leave ``STAGE`` at
-   0, and one that starts more than eight ``clk_axi`` cycles after it must
-   leave it at 1. Writes between those points may give either value, since
-   the take cannot be seen at the ports.
+   each step. A write whose B transfer comes before the handshake must leave
+   ``STAGE`` at 0, and one whose address and data are taken more than 16
+   cycles after it must leave it at 1. Writes between those points may give
+   either value, because the take is not visible at the ports, so the outcome
+   of a write at the very edge of the take is not checked. The set staged
+   again by the last write is taken by the next start block, and the picture
+   must match.
 
-``+test=staging_pictures``, ``staging_withdraw``, ``staging_axi_reset`` and
-``staging_core_reset`` run the parts alone for debugging.
+``+test=staging_pictures``, ``staging_withdraw``, ``staging_early_start``,
+``staging_axi_reset``, ``staging_core_reset`` and ``staging_collision`` run the
+parts alone for debugging.
 
 
 Test cases
@@ -260,10 +277,10 @@ mutant is caught when some run fails.
      - result
    * - line coverage
      - 90%
-     - 99.1% (1,694 of 1,710)
+     - 99.1% (1,706 of 1,722)
    * - branch coverage
      - 90%
-     - 98.0% (645 of 658)
+     - 98.1% (654 of 667)
    * - mutants caught
      - 85%
      - 93.3% (28 of 30)
@@ -274,6 +291,14 @@ mutant is caught when some run fails.
 The mutant figures are those of one draw. Every mutant that survives gets a
 better test. A mutant that cannot change the behaviour at any port is argued
 below instead, and the design is not changed to remove one.
+
+A second draw (``--only mutants --seed 2``) also passed its bars, with 26 of
+30 and 19 of 20 caught, but left five survivors that have neither a better
+test nor an argument yet, so they stand as open weaknesses of the testbench:
+``pending_lane[14]`` in ``sb_vfilter``, write data bit 73 of slot macro 7 in
+``sb_sram_256x128``, bit 0 of ``step_edge`` in ``sb_luma_decision``,
+``!head_luma`` in ``sb_hfilter`` and, in control logic, ``!wr_valid`` for
+``output_free`` in ``sb_vfilter``.
 
 
 Mutants argued equivalent

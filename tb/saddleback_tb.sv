@@ -16,8 +16,7 @@ module saddleback_tb;
   localparam int POLL_GAP = 16;
   localparam int POLL_LIMIT = 64;
   localparam int TAKE_CYCLES = 16;
-  localparam int COLLISION_STEPS = 14;
-  localparam int COLLISION_LEAD = 6;
+  localparam int COLLISION_LEAD = 5;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_PIC_SIZE = 12'h004;
@@ -667,37 +666,6 @@ module saddleback_tb;
     write_register(ADDR_CHROMA_QP, shadow_chroma_qp);
   endtask
 
-  // decoder port
-  initial begin
-    bit taken;
-    dec_valid = 1'b0;
-    dec_data = '0;
-    dec_side = '0;
-    forever begin
-      @(posedge clk);
-      taken = dec_valid && dec_ready;
-      #(drive_ns);
-      if (taken) begin
-        accept_cycle[dec_next] = cycle;
-        if (dec_total == 0) begin
-          dec_first_cycle = cycle;
-        end
-        dec_last_cycle = cycle;
-        dec_total++;
-        progress_cycle = cycle;
-        dec_next++;
-        dec_valid = 1'b0;
-      end
-      if (dec_run && !dec_valid && dec_next < stream_end) begin
-        dec_random = xorshift(dec_random);
-        if (dec_random % 100 >= dec_gap_percent) begin
-          dec_valid = 1'b1;
-          {dec_side, dec_data} = stream[dec_next];
-        end
-      end
-    end
-  end
-
   function automatic int picture_of(input int index);
     int picture;
     picture = 0;
@@ -716,16 +684,42 @@ module saddleback_tb;
     end
   endtask
 
-  // While a picture's set is not staged, its start block and one more block
-  // may be taken, and dec_ready must then stay low.
+  // decoder port
   initial begin
+    bit taken;
     int picture;
+    dec_valid = 1'b0;
+    dec_data = '0;
+    dec_side = '0;
     forever begin
       @(posedge clk);
-      if (checks_on && dec_next < stream_end) begin
+      taken = dec_valid && dec_ready;
+
+      // While a picture's set is not staged, its start block and one more
+      // block may be taken, and dec_ready must then stay low.
+      if (checks_on && dec_ready !== 1'b0 && dec_next < stream_end) begin
         picture = picture_of(dec_next);
-        if (picture >= stage_limit && dec_next - picture_stream[picture] >= 2 && dec_ready !== 1'b0) begin
+        if (picture >= stage_limit && dec_next - picture_stream[picture] >= 2) begin
           report_early_take(picture, $sformatf("dec_ready %b before STAGE was written 1", dec_ready));
+        end
+      end
+      #(drive_ns);
+      if (taken) begin
+        accept_cycle[dec_next] = cycle;
+        if (dec_total == 0) begin
+          dec_first_cycle = cycle;
+        end
+        dec_last_cycle = cycle;
+        dec_total++;
+        progress_cycle = cycle;
+        dec_next++;
+        dec_valid = 1'b0;
+      end
+      if (dec_run && !dec_valid && dec_next < stream_end) begin
+        dec_random = xorshift(dec_random);
+        if (dec_random % 100 >= dec_gap_percent) begin
+          dec_valid = 1'b1;
+          {dec_side, dec_data} = stream[dec_next];
         end
       end
     end
