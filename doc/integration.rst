@@ -135,10 +135,10 @@ allowed drop of each rail between the two levels.
 Pin order
 ---------
 
-The order of the pins along each edge is given by the floorplan script, which
-writes it as a list of edge, index, port, layer and pin position. It is
-delivered with each revision, and the ECO revision differs from the base only
-in the SAO pins.
+The floorplan script places the pins along each edge. The delivered pin order
+is read from each revision's routed DEF, as a list of edge, index, port, layer
+and pin position, and the ECO revision differs from the base only in the SAO
+pins.
 
 
 Hand-off views

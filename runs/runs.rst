@@ -99,3 +99,35 @@ estimated. Area is the placed standard-cell and macro area.
      - n/a
      - n/a
      - ``005_rtl_freeze_signoff.rst``
+   * - 9
+     - d0d2045
+     - routed layout of the staging RTL; partial sign-offs of timing, layout,
+       decks and logic
+     - +76.0
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 41,021
+     - ``006_staging_register.rst``
+   * - 10
+     - d0d2045
+     - whole sign-off of the base revision, recorded
+     - +76.0
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 41,020
+     - ``006_staging_register.rst``
+   * - 11
+     - d0d2045
+     - ECO revision on the routed base of run 9, whole sign-off (not
+       recorded)
+     - +61.0
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 41,058
+     - ``007_eco_revision.rst``
