@@ -190,7 +190,8 @@ may be a read-only copy.
      - SS at maximum RC, FF at minimum RC
    * - SDC
      - ``saddleback_func.sdc``, ``saddleback_shift.sdc``
-     - The sign-off constraints of each mode.
+     - Constraints of each mode as sign-off reads them, written out with
+       every port delay resolved.
      - ``func``, ``shift``
    * - pin order
      - ``pin_order.txt``
@@ -203,6 +204,8 @@ loaded, because with several corners loaded every model takes the slow
 corner's clock to output. It is written from the functional constraints with
 the driving cells taken out, because the model would count the driver into
 every arc that starts at an input, and the top adds its own driver again.
+That copy of the constraints still reads the sign-off command's helper, so it
+stays in the work folder and is not delivered.
 
 The SRAM macros have typical-only timing views, which are read at every
 corner. Every figure that rests on them is therefore an estimate. Every port
@@ -212,11 +215,24 @@ The ASAP7 extraction rules hold a single RC model, so the SS and FF
 parasitics are the same extraction. The SS file stands for the maximum and
 the FF file for the minimum RC.
 
-The SDC files are the constraints that sign-off reads, with the project's
-files that they source written inline, so the ECO revision's functional SDC
-carries its 480 ps and 455 ps budgets. They still source the sign-off
-command's own ``sdc.tcl``, which places every port budget at the mean clock
-arrival of the block's registers.
+The SDC files need no other file. Each is written by the timer from a
+session on the routed database in which the parasitics of SS and FF are read,
+the mode's constraints are read with the clock tree built, and the clocks are
+propagated. The constraints place every port budget at the mean clock arrival
+of the block's registers, and the written file gives that budget as a number
+against the clock pin of one register (``-reference_pin``), the one whose
+arrival lies nearest the mean at both corners. Sign-off chooses that register
+at each corner on its own, so a hand-off delay can differ from sign-off's by
+the distance of the chosen register from the mean. Clocks, uncertainty,
+loads, driving cells, case analysis and derates are those of the
+constraints, and the reason for each exception is kept as a comment above
+it. Times are in ps and loads in fF. The ECO revision's functional SDC
+carries its 480 ps and 455 ps budgets.
+
+Read by OpenSTA with the delivered netlist, the SS parasitics and the kit's
+SS Liberty alone, the base revision's functional SDC leaves no endpoint
+unconstrained and gives a setup slack of +74.5 ps and a hold slack of
++33.6 ps.
 
 The pin order lists the west and east edges from north to south and the
 north and south edges from west to east, with the index counted from 0 along
@@ -227,8 +243,9 @@ exist, and fails unless every view is present and not empty, the LEF's size
 equals the DEF's die, the pins of the LEF, the netlists and each Liberty cell
 equal the DEF's ports with their directions, each Liberty has its corner's
 operating conditions and marks the clock pin, the clock to output falls from
-SS to TT to FF, and the pin order lists every port once, where the DEF places
-it and in order along its edge.
+SS to TT to FF, no SDC reads a file or names one outside the views folder,
+and the pin order lists every port once, where the DEF places it and in order
+along its edge.
 
 
 ECO revision

@@ -88,12 +88,25 @@ $(V)/pin_order.txt: $(W)/pins.stamp
 	$(call view_timed,pins,tclsh flow/views_pins.tcl $(VIEW_RESULTS)/final.def $@)
 
 # Constraints are copied at every call with the files that they source written inline, and a copy
-# is rewritten only when its text changes. The timing model's copy has no driving cells.
-$(foreach mode,$(VIEW_MODES),$(V)/$(DESIGN_TOP)_$(mode).sdc): $(V)/$(DESIGN_TOP)_%.sdc: FORCE
+# is rewritten only when its text changes. The timing model's copy has no driving cells. Both
+# still name the sign-off command's helper and stay in the work folder.
+$(W)/%_source.sdc: FORCE
 	@tclsh flow/views_constraints.tcl $@ keep $(call mode_sdc,$*)
 
 $(W)/func_model.sdc: FORCE
 	@tclsh flow/views_constraints.tcl $@ drop $(call mode_sdc,func)
+
+# The delivered constraints are read on the routed database with its parasitics and written out
+# again, so that every port budget stands as a number against a register's clock pin and the
+# view needs no other file.
+$(W)/sdc_%.stamp: $(VIEW_DB) $(W)/%_source.sdc $(foreach corner,$(VIEW_SPEF_CORNERS),$(W)/rc_$(corner).spef) \
+		flow/views_sdc.tcl $(VIEW_COMMON) FORCE
+	$(call content_stamp,views_sdc $* $(PLATFORM_DIR))
+
+$(foreach mode,$(VIEW_MODES),$(V)/$(DESIGN_TOP)_$(mode).sdc): $(V)/$(DESIGN_TOP)_%.sdc: $(W)/sdc_%.stamp
+	@mkdir -p $(@D)
+	$(call view_timed,sdc_$*,$(call view_session,views_sdc,VIEW_MODE=$* VIEW_SDC=$(W)/$*_source.sdc \
+		VIEW_SPEF_SS=$(W)/rc_SS.spef VIEW_SPEF_FF=$(W)/rc_FF.spef VIEW_OUT=$@))
 
 # parasitics of each corner, of which the slow and fast ones are views
 $(W)/spef_%.stamp: $(VIEW_DB) flow/views_spef.tcl $(VIEW_COMMON) FORCE

@@ -13,6 +13,10 @@ MODES = ["func", "shift"]
 SIGNAL_LAYERS = [f"M{level}" for level in range(1, 8)]
 SUPPLY_LAYER = "M9"
 SHOWN = 5
+# commands and file names that an SDC view must not hold
+FILE_COMMANDS = {"source", "read_sdc", "include", "open", "exec", "load", "package", "glob",
+                 "read_liberty", "read_verilog", "read_lef", "read_def", "read_db", "read_spef"}
+FILE_SUFFIX = r"\.(sdc|tcl|lib|db|v|sv|spef|lef|def|odb|gz)$"
 
 
 class CheckError(Exception):
@@ -220,6 +224,33 @@ def read_netlist_ports(path):
     return ports
 
 
+def outside_references(path, views):
+    """Lines of an SDC view that read a file or name one outside the views folder."""
+    found = []
+    folder = os.path.realpath(views)
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            commands = set(re.findall(r"\[\s*(\w+)", text))
+            if not text.startswith("#"):
+                commands |= {statement.split()[0] for statement in text.split(";") if statement.split()}
+            reads = sorted(commands & FILE_COMMANDS)
+            if reads:
+                found.append(f"{number}: {' '.join(reads)} in '{text[:80]}'")
+                continue
+            if re.search(r"\$\{?(::)?env\b", text):
+                found.append(f"{number}: environment variable in '{text[:80]}'")
+                continue
+            for word in re.findall(r"[^\s{}\[\]\"]+", text):
+                if not re.match(r"(/|~|\.\.?/)", word) and not re.search(FILE_SUFFIX, word):
+                    continue
+                target = os.path.realpath(os.path.join(views, os.path.expanduser(word)))
+                if os.path.commonpath([target, folder]) != folder:
+                    found.append(f"{number}: names {word}")
+                    break
+    return found
+
+
 def compare(faults, what, found, wanted):
     """Record the first differences between two {name: value} maps."""
     missing = sorted(set(wanted) - set(found))
@@ -274,6 +305,13 @@ def check(views, results):
     compare(faults, f"{TOP}_power.v", read_netlist_ports(files[f"{TOP}_power.v"]), directions)
 
     # constraints and parasitics
+    for mode in MODES:
+        name = f"{TOP}_{mode}.sdc"
+        references = outside_references(files[name], views)
+        for reference in references[:SHOWN]:
+            faults.append(f"{name}:{reference}")
+        if len(references) > SHOWN:
+            faults.append(f"{name}: {len(references) - SHOWN} more lines read or name outside files")
     with open(files[f"{TOP}_func.sdc"]) as handle:
         clocks = set()
         for line in handle:
