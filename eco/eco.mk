@@ -74,5 +74,20 @@ $(E)/clock_tree.pass: $(E)/clock_tree.stamp
 
 eco_clock_tree: $(E)/clock_tree.pass
 
+# every macro at its base place and orientation
+ECO_MACROS = python3 scripts/compare_macros.py $(ECO_BASE)/final.def $(E)/final.def --lef $(ECO_LEF) --count 22
+
+$(E)/macros.stamp: $(ECO_BASE)/final.def $(E)/final.def scripts/compare_macros.py FORCE
+	$(call content_stamp,$(ECO_MACROS))
+
+$(E)/macros.pass: $(E)/macros.stamp
+	@rm -f $@
+	$(call eco_timed,macros,$(ECO_MACROS))
+	@cat $(E)/logs/macros.log
+	@touch $@
+
+.PHONY: eco_macros
+eco_macros: $(E)/macros.pass
+
 signoff_eco: $(E)/final.def $(E)/final.gds $(DESIGN_RESULTS)/final.def
 	signoff run $(ECO_SIGNOFF_CONFIG)
