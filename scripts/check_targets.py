@@ -269,6 +269,8 @@ def main():
     for row in table:
         print("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     failed = [row for row in rows if row[3] is False]
+    for name, measured, limit, _ in failed:
+        print(f"FAIL {name}: {measured}, limit {limit}")
     print(f"check_targets: {'FAIL' if failed else 'pass'} ({layout})")
     return 1 if failed else 0
 

@@ -111,3 +111,46 @@ sources.VSS = [
     ["M9", 89.660, 39.660],
     ["M9", 89.660, 89.660],
 ]
+
+# faults planted in the own checks
+
+[[fault]]
+name = "scan_link_cut"
+build = "python3 tests/faults/damage_netlist.py build/saddleback/final.v cut-scan-in build/saddleback/scan_chains.txt 5 800"
+command = "python3 scripts/scan_shift_sim.py --results build/saddleback --out build/faults/scan"
+says = "is missing or unconnected"
+needs = ["build/saddleback/final.v", "build/saddleback/scan_chains.txt"]
+
+[[fault]]
+name = "sao_valid_never_reset"
+build = "python3 tests/faults/damage_netlist.py build/saddleback/final.v feed-back sao_valid"
+command = "python3 scripts/xprop_sim.py --results build/saddleback --out build/faults/xprop"
+says = "FAIL unknown in"
+needs = ["build/saddleback/final.v"]
+
+[[fault]]
+name = "slvt_share_33"
+build = "python3 tests/faults/raise_slvt.py build/saddleback/final.def build/saddleback/final.v --share 33"
+command = "python3 scripts/check_targets.py --results build/saddleback"
+says = "FAIL SLVT share of instances"
+needs = ["build/saddleback/final.def", "build/saddleback/final.v"]
+
+[[fault]]
+name = "transpose_macro_off_north_edge"
+build = "python3 tests/faults/move_component.py build/saddleback/placed.def 'u_transpose/g_bank[2].u_upper/u_macro' --dy -5.4"
+command = "python3 scripts/check_floorplan.py --results build/saddleback --settings flow/settings.tcl"
+says = "is not flush with the north edge"
+needs = ["build/saddleback/placed.def", "build/saddleback/pin_order.txt", "build/saddleback/reports/floorplan.rpt",
+         "build/saddleback/reports/scan_chains.rpt"]
+
+[[fault]]
+name = "lef_view_pin_missing"
+build = "sed -i '/^  PIN sao_valid$/,/^  END sao_valid$/d' build/views/saddleback/saddleback.lef"
+command = "python3 scripts/check_views.py --views build/views/saddleback --results build/saddleback"
+says = "saddleback.lef: 1 ports missing, first sao_valid"
+needs = ["build/saddleback/final.def", "build/views/saddleback/saddleback.gds", "build/views/saddleback/saddleback.lef",
+         "build/views/saddleback/saddleback.v", "build/views/saddleback/saddleback_power.v",
+         "build/views/saddleback/pin_order.txt", "build/views/saddleback/saddleback_SS.lib",
+         "build/views/saddleback/saddleback_TT.lib", "build/views/saddleback/saddleback_FF.lib",
+         "build/views/saddleback/saddleback_SS.spef", "build/views/saddleback/saddleback_FF.spef",
+         "build/views/saddleback/saddleback_func.sdc", "build/views/saddleback/saddleback_shift.sdc"]

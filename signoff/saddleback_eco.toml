@@ -147,3 +147,33 @@ sources.VSS = [
     ["M9", 89.660, 39.660],
     ["M9", 89.660, 89.660],
 ]
+
+# faults planted in the ECO's own checks
+
+[[fault]]
+name = "sao_budget_470"
+patch = "tests/faults/eco_sao_budget_470.patch"
+command = "make eco ECO_RESULTS=build/faults/eco FLOW_THREADS=4 -o build/saddleback/detail_route.odb -o build/saddleback/pin_order.txt"
+says = "under the ECO's budget of 480 ps"
+needs = ["build/saddleback/detail_route.odb", "build/saddleback/pin_order.txt"]
+
+[[fault]]
+name = "clock_buffer_moved"
+build = "python3 tests/faults/move_component.py build/saddleback_eco/final.def clkbuf_ --prefix --dx 0.54"
+command = "python3 scripts/compare_clock_tree.py build/saddleback/final.def build/saddleback_eco/final.def --clock clk --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/fakeram*.lef"
+says = "clock tree differs in"
+needs = ["build/saddleback/final.def", "build/saddleback_eco/final.def"]
+
+[[fault]]
+name = "slot_macro_moved"
+build = "python3 tests/faults/move_component.py build/saddleback_eco/final.def 'u_line_store/g_slot[5].u_sram/u_macro' --dx 1.08"
+command = "python3 scripts/compare_macros.py build/saddleback/final.def build/saddleback_eco/final.def --lef $FLOW_HOME/platforms/asap7/lef/fakeram*.lef --count 22"
+says = "macros differ from the base"
+needs = ["build/saddleback/final.def", "build/saddleback_eco/final.def"]
+
+[[fault]]
+name = "transpose_macro_flipped"
+build = "python3 tests/faults/move_component.py build/saddleback_eco/final.def 'u_transpose/g_bank[2].u_upper/u_macro' --orient FN"
+command = "python3 scripts/compare_macros.py build/saddleback/final.def build/saddleback_eco/final.def --lef $FLOW_HOME/platforms/asap7/lef/fakeram*.lef --count 22"
+says = "macros differ from the base"
+needs = ["build/saddleback/final.def", "build/saddleback_eco/final.def"]
