@@ -331,3 +331,82 @@ Mutants argued equivalent
    request waits at the port, the line store therefore holds at most three,
    and ``lr_ready`` is 1. A trace of every testbench run found no cycle with
    ``lr_valid`` high and ``lr_ready`` low.
+
+
+Faults in the project's checks
+------------------------------
+
+Each of the project's own checks is seen to fail once on a bad input. The
+faults are ``[[fault]]`` entries of the two sign-off configurations, which the
+sign-off command's ``faults`` check plants in a copy of the project and its
+build. It first runs the check on a clean copy, which must pass, and then on a
+damaged copy, which must fail and print the line given. The damage is made by
+the scripts in ``tests/faults/`` or by a patch there, and each entry lists the
+built files that its check reads.
+
+The ECO's macro comparison, ``scripts/compare_macros.py`` (``make
+eco_macros``), belongs to the ECO's own checks next to the clock-tree
+comparison. It holds each of the 22 macros of the ECO's final DEF to the
+master, place, orientation and fixed status that it has in the base's final
+DEF, and it fails on a macro that is missing from either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 32 18
+
+   * - check
+     - bad input
+     - line printed on failure
+     - runs
+   * - scan shift simulation
+     - the scan input of flop 800 of chain 5 cut in the final netlist
+     - ``FAIL flop 800 (...) is missing or unconnected``, and chain 5 never
+       known at ``scan_out[5]``
+     - every base run
+   * - four-state run
+     - the flop behind ``sao_valid`` fed from its own output, so it never
+       takes the reset
+     - ``sao_valid known from cycle never ... FAIL unknown in 5546 cycles
+       from cycle 6``
+     - every base run
+   * - target check
+     - 27,784 cells of the final layout and netlist turned to SLVT, 33% of
+       the instances
+     - ``FAIL SLVT share of instances: 33.0% (32052 of 97126), limit at most
+       32%``
+     - every base run
+   * - floorplan check
+     - transpose macro ``g_bank[2].u_upper`` moved 5.4 um south of the north
+       edge in the placed DEF
+     - ``FAIL transpose macro ... is not flush with the north edge``
+     - every base run
+   * - views check
+     - pin ``sao_valid`` removed from the base's LEF view
+     - ``saddleback.lef: 1 ports missing, first sao_valid``
+     - every base run
+   * - ECO budget read-back
+     - the ECO's constraints patched to 470 ps of output delay on the SAO
+       ports
+     - ``sao_valid has output delay 470.0 ps, under the ECO's budget of 480
+       ps``
+     - every ECO run
+   * - ECO clock-tree comparison
+     - the first clock buffer moved 0.54 um east in the ECO's final DEF
+     - ``clock tree differs in 1 place``
+     - every ECO run
+   * - ECO macro comparison
+     - slot macro ``g_slot[5]`` moved 1.08 um east in the ECO's final DEF
+     - ``macros differ from the base in 1 place``
+     - every ECO run
+   * - ECO macro comparison
+     - transpose macro ``g_bank[2].u_upper`` flipped from N to FN in the
+       ECO's final DEF
+     - ``macros differ from the base in 1 place``
+     - every ECO run
+
+No fault is kept for release runs only. The five base faults took 144 s and
+the four ECO faults 156 s with ``--only faults -j 4``. The budget fault is the
+slowest, because its clean copy runs the whole ECO (about 95 s) into a
+folder of its own, while the damaged copy stops at the read-back. The
+sign-off command refuses ``--release`` together with ``--only``, so the faults
+have not been run under the release bars on their own.
