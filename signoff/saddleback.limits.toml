@@ -94,3 +94,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_ctb_cycles"
 max = 420
+
+# the outline fixed at RTL freeze: 56% utilization at about 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 75560
