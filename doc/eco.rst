@@ -23,6 +23,18 @@ that they had along the east edge, and the northern end of the east edge goes
 to the western end of the north span. This sends the pins of the registers
 that stood furthest south to the corner nearest them.
 
+.. figure:: eco_pins.png
+   :width: 600
+   :alt: north-east part of the routed ECO revision with the SAO pins
+
+   North-east part of the routed ECO revision, with cells coloured by unit and
+   the routing left out. The SAO pins (red bars) stand on the east half of the
+   north edge. The red row just below them holds the buffers and inverters
+   that drive the pins, which the ECO moved next to them, and the output
+   stage's registers stay in the band along the east edge. Cells that
+   synthesis left without a unit name take the unit of the cells that they
+   share nets with.
+
 .. list-table::
    :header-rows: 1
 

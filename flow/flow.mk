@@ -107,9 +107,20 @@ early_signoff: $(R)/placed.def
 check_floorplan: $(R)/placed.def
 	python3 scripts/check_floorplan.py --results $(R) --settings flow/settings.tcl
 
-layout_picture: $(R)/placed.def
-	$(call timed,layout_picture,QT_QPA_PLATFORM=offscreen RESULTS_DIR=$(R) PLATFORM_DIR=$(PLATFORM_DIR) \
-		PICTURE=$(LAYOUT_PICTURE) openroad -exit flow/picture.tcl)
+# Pictures are drawn from the routed DEF as it stands, so that asking for one never remakes a
+# layout. Cells are coloured by unit and the routing is left out.
+PICTURE_RUN = $(or $(PYTHON_EXE),python3) flow/picture.py \
+	--lef $(foreach vt,$(CELL_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	      $(foreach macro,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
+ECO_PICTURE ?= doc/eco_pins.png
+
+layout_picture:
+	$(PICTURE_RUN) --def $(R)/final.def --out $(LAYOUT_PICTURE)
+
+# the ECO's SAO pins on the north edge and the output stage below them
+.PHONY: eco_picture
+eco_picture:
+	$(PICTURE_RUN) --def $(ECO_RESULTS)/final.def --around sao_ --width 1200 --out $(ECO_PICTURE)
 
 ci_flow:
 	@rm -f $(R)/stage_times.txt
