@@ -65,18 +65,89 @@ Units and pipeline
      - The only modules that name kit cells or macros.
 
 The parameter ``LINES`` is the number of edge lines that each filter processes
-in a cycle. It may be 2 or 4 and defaults to 4. Every block belongs to exactly
-one edge pair (as p or as q), so at one block a cycle a pair reaches a filter
-every second cycle. At ``LINES`` = 4 the pair is filtered in one cycle and the
-filter is idle in the other. At ``LINES`` = 2 the pair takes both cycles. Both
-values keep one block a cycle, so throughput does not decide ``LINES``. The
-first synthesis counts the cells at both values, and ``LINES`` is set to the
-value that brings the block nearest 50,000 instances. The counts and the
-choice are recorded in the run records.
+in a cycle, 2 or 4. Every block belongs to exactly one edge pair (as p or as
+q), so at one block a cycle a pair reaches a filter every second cycle. At
+``LINES`` = 4 the pair is filtered in one cycle and the filter is idle in the
+other. At ``LINES`` = 2 the pair takes both cycles. Both values keep one block
+a cycle, so throughput does not decide ``LINES``. It is set to the value that
+brings the block nearest the first estimate of 50,000 cells. The first
+synthesis gave 76,962 cells at 4 and 68,853 at 2, so ``saddleback`` sets
+``LINES`` to 2 and passes it to both filters. The filter modules keep 4 as their own default, and their unit
+testbenches run both values.
 
 The filter arithmetic is pipelined over three stages: decision, arithmetic,
 and clip and select. The beta and tc tables are typed in from ITU-T H.265,
 clause 8.7.2, and the 4:2:0 chroma QP mapping from clause 8.6.1.
+
+Size
+~~~~
+
+The first estimate of the block was 50,000 cells. The table gives the cells of
+the frozen RTL by unit, from a synthesis with each unit kept as a module
+(``make synth_units``). Macros are not counted among the cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - unit
+     - cells
+     - registers
+     - clock gates
+     - macros
+   * - input stage (``sb_input``)
+     - 5,230
+     - 2,582
+     - 98
+     - 0
+   * - vertical filter (``sb_vfilter``)
+     - 12,299
+     - 4,309
+     - 100
+     - 0
+   * - transpose buffer (``sb_transpose``)
+     - 19,402
+     - 4,467
+     - 348
+     - 8
+   * - horizontal filter (``sb_hfilter``)
+     - 18,961
+     - 7,603
+     - 107
+     - 0
+   * - line store (``sb_line_store``)
+     - 12,587
+     - 5,440
+     - 52
+     - 14
+   * - output stage (``sb_output``)
+     - 926
+     - 368
+     - 2
+     - 0
+   * - registers (``sb_regs``)
+     - 689
+     - 175
+     - 16
+     - 0
+   * - top (reset and clock gate)
+     - 38
+     - 8
+     - 1
+     - 0
+   * - total
+     - 70,132
+     - 24,952
+     - 724
+     - 22
+
+Registers make up 36% of the cells. Every arithmetic stage of the filters is
+registered, and each filter holds its block pair in a delay line while beta and
+tc are looked up, which the first estimate did not count. The flat synthesis of
+the layout flow gives 73,204 cells and 24,871 registers, because it can
+optimize and buffer across the unit borders to meet the clock, which the run
+above misses by 39 ps. The planned size is therefore corrected to about 73,000
+cells, 46% over the first estimate, and the outline below is sized from it.
 
 
 Block order and side band
@@ -719,12 +790,11 @@ sets their cost.
      - 22
      - 25,280.6
 
-With the 50,000 planned instances at about 0.17 um2 each (8,300 um2), cells
-and macros take about 33,600 um2, and 56% of the core gives about 60,000 um2.
-At 1.4:1 that would be a core of about 290 x 207 um. Trial runs sized the core
-from the synthesized area plus 15%, and the core was fixed at RTL freeze from
-the routed cell area of the first full pass. The design came out larger than
-planned (about 73,000 cells after synthesis), so the fixed outline is larger:
+At the first estimate of 50,000 instances and about 0.17 um2 each (8,300 um2),
+cells and macros would have taken about 33,600 um2, and 56% of the core about
+60,000 um2, a core of about 290 x 207 um at 1.4:1. The core was instead fixed
+at RTL freeze from the routed cell area of the first full pass, at the
+corrected size of about 73,000 cells:
 
 .. list-table::
    :header-rows: 1

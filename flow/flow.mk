@@ -23,7 +23,7 @@ timed = @mkdir -p $(R)/logs $(R)/reports && start=$$(date +%s) && \
 layout_stage = RESULTS_DIR=$(R) REPORTS_DIR=$(R)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
 	FLOW_THREADS=$(FLOW_THREADS) $(LAYOUT_HOOKS) $(LAYOUT_RUN) flow/$(1).tcl
 
-.PHONY: synth floorplan power_grid taps scan_swap global_place detail_place placed equivalence \
+.PHONY: synth synth_units floorplan power_grid taps scan_swap global_place detail_place placed equivalence \
 	early_signoff check_floorplan layout_picture ci_flow cts global_route detail_route routed gds layout FORCE
 
 synth: $(R)/synth.v
@@ -36,6 +36,12 @@ $(R)/synth.stamp: $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
 
 $(R)/synth.v: $(R)/synth.stamp
 	$(call timed,synth,$(SYNTH_RUN) $(R) $(DESIGN_TOP) constraints/func.sdc $(RTL_FILES))
+
+# cells by unit, for the size table of the specification
+synth_units:
+	@mkdir -p build/units
+	$(SYNTH_UNITS_RUN) build/units $(DESIGN_TOP) constraints/func.sdc $(RTL_FILES) > build/units/synth.log 2>&1
+	@grep -A4 "^=== " build/units/units_cells.rpt | grep "^===\|cells$$"
 
 # layout stages
 $(R)/floorplan.stamp: $(R)/synth.v flow/floorplan.tcl $(FLOW_COMMON) FORCE
