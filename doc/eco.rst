@@ -75,15 +75,15 @@ they are not given. ``eco/func.sdc`` sets 480 and 455 ps and reads the base
 file, so both revisions share every other constraint. Scan shift is the same
 in both revisions.
 
-Sign-off times the ECO with these constraints, so its slack on the port paths
-is taken against 480 and 455 ps. Its check of the constraints themselves reads
-the locked port limits first, which name the same ports, and so holds the SDC
-only to the base's 365 ps. The ECO's entries in its configuration record the
-new budgets but do not bind. The ECO script therefore reads the external delay
-of ``sao_valid``, ``sao_data[0]``, ``sao_tag[0]``, ``dec_valid``,
-``dec_data[0]`` and ``dec_side[0]`` from the constraints as it has read them,
-and stops unless they are at least 480 and 455 ps. It stopped as intended when
-the SAO budget in a copy of ``eco/func.sdc`` was lowered to 470 ps.
+Sign-off times the ECO with these constraints and holds them to the
+specification's ECO limits, which set the ``dec_*`` input delays to 455 ps and
+the ``sao_*`` output delays to 480 ps and keep every other limit of the base.
+The ECO script also reads the external delay of ``sao_valid``,
+``sao_data[0]``, ``sao_tag[0]``, ``dec_valid``, ``dec_data[0]`` and
+``dec_side[0]`` from the constraints as it has read them, and stops unless
+they are at least 480 and 455 ps, so that a wrong budget is caught before any
+edit. The script stopped as intended when the SAO budget in a copy of
+``eco/func.sdc`` was lowered to 470 ps.
 
 
 Timing closure
@@ -130,10 +130,11 @@ under both, as the sign-off figures count it, so the total is the bound that
 sign-off checks. Fillers and taps are not counted. The script stops if the
 total exceeds the bound, and the ECO adds no flop.
 
-``signoff/saddleback_eco.toml`` signs the revision off with the locked limits
-of the base. Its ``[frozen]`` table compares the final layout with the base's
-routed DEF and keeps the clock tree, the logic, the ports, the pins and their
-order, and the outline, with the SAO pins excepted. Its goal ``eco_cells``
+``signoff/saddleback_eco.toml`` signs the revision off with the ECO's own
+limits, those of the base with the two changed port budgets. Its ``[frozen]``
+table compares the final layout with the base's routed DEF and keeps the
+clock tree, the logic, the ports, the pins and their order, and the outline,
+with the SAO pins excepted. Its goal ``eco_cells``
 holds the sum of ``cells_added``, ``cells_resized``, ``cells_moved`` and
 ``cells_removed`` to 1,500.
 
@@ -143,6 +144,10 @@ down to the register and macro clock pins in both DEFs. It compares each
 buffer and gate by master, place and orientation, and each net of the clock
 network by its connections, and prints the first differences. It fails on any
 difference and on a missing file or section or a line that it cannot read.
+
+``scripts/compare_macros.py`` holds every macro of the ECO to its place and
+orientation in the base, which the ``[frozen]`` table does not compare. It
+fails on any moved, flipped, added or missing macro (``make eco_macros``).
 
 Equivalence proves the routed ECO netlist, taken before fill, equal to the
 synthesized netlist of the base register by register, and that netlist equal
