@@ -45,12 +45,32 @@ mutants:
 # what CI runs
 ci: model-test bench ci_flow own_checks_placed
 
-# both revisions to GDS, the whole sign-off of each and the own checks; every step runs even when
-# one before it fails, so that every figure is printed
-signoff: layout eco_gds
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory eco_clock_tree eco_equivalence || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) --no-print-directory own_checks own_checks_eco || status=1; \
+# Both revisions to GDS and their views, then three lanes side by side: the base's whole sign-off,
+# the ECO's own checks and its whole sign-off, and the own checks on both routed layouts and their
+# views. Every step runs even when one before it fails, so that every figure is printed.
+# SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_THREADS ?= 6
+SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS ?= build/signoff_logs
+
+signoff_step = start=$$(date +%s); $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; step_status=$$?; \
+	echo "$(1): $$(( $$(date +%s) - start )) s, exit $$step_status" >> $(SIGNOFF_LOGS)/times.txt; \
+	grep -h "^SIGNOFF\|^FAIL\|^ERROR" $(SIGNOFF_LOGS)/$(1).log; [ $$step_status -eq 0 ]
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(call signoff_step,layout,$(MAKE) --no-print-directory layout eco_gds views views_eco) || status=1; \
+	( $(call signoff_step,signoff_base,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)) ) & base=$$!; \
+	( lane=0; \
+	  $(call signoff_step,eco_checks,$(MAKE) --no-print-directory eco_clock_tree eco_macros eco_equivalence) || lane=1; \
+	  $(call signoff_step,signoff_eco,signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)) || lane=1; \
+	  exit $$lane ) & eco=$$!; \
+	( lane=0; \
+	  $(call signoff_step,own_checks,$(MAKE) --no-print-directory own_checks SIM_THREADS=2) || lane=1; \
+	  $(call signoff_step,own_checks_eco,$(MAKE) --no-print-directory own_checks_eco SIM_THREADS=2) || lane=1; \
+	  $(call signoff_step,check_views,$(MAKE) --no-print-directory check_views) || lane=1; \
+	  $(call signoff_step,views_timing,$(MAKE) --no-print-directory views_timing) || lane=1; \
+	  exit $$lane ) & own=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; wait $$own || status=1; \
+	cat $(SIGNOFF_LOGS)/times.txt; \
 	exit $$status

@@ -8,7 +8,7 @@ VIEW_CORNERS = SS TT FF
 VIEW_SPEF_CORNERS = SS FF
 VIEW_MODES = func shift
 
-.PHONY: views views_eco view_set check_views
+.PHONY: views views_eco view_set check_views views_timing
 
 # each revision is made by the same rules in a make of its own
 views:
@@ -28,6 +28,21 @@ check_views:
 	  fi; \
 	done; \
 	if [ $$checked -eq 0 ]; then echo "check_views: no revision is built"; status=1; fi; \
+	exit $$status
+
+# each revision's delivered netlist, parasitics and functional SDC, timed with the kit's libraries alone
+views_timing:
+	@mkdir -p $(VIEWS_DIR)/work/timing; status=0; \
+	for name in $(DESIGN_TOP) $(DESIGN_TOP)_eco; do \
+	  for corner in $(VIEW_SPEF_CORNERS); do \
+	    log=$(VIEWS_DIR)/work/timing/$${name}_$$corner.log; \
+	    VIEW_DIR=$(VIEWS_DIR)/$$name VIEW_CORNER=$$corner DESIGN_TOP=$(DESIGN_TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
+	      sta -no_init -exit flow/views_sta.tcl > $$log 2>&1 && grep -q "^end of checks" $$log || status=1; \
+	    echo "$$name $$corner: $$(grep -h '^setup\|^hold' $$log | tr '\n' ' ')"; \
+	    sed -n '/^checks of the constraints/,/^end of checks/p' $$log | sed '1d;$$d' > $$log.checks; \
+	    if [ -s $$log.checks ]; then cat $$log.checks; status=1; fi; \
+	  done; \
+	done; \
 	exit $$status
 
 ifdef VIEW_NAME
