@@ -199,6 +199,56 @@ may be a read-only copy.
        and the centre of its pin, read from the routed DEF.
      -
 
+Both revisions deliver the same files, each in its own folder. The table
+gives, for each file, the step that makes it and the checks that were run on
+it or on the routed database that it is copied from. ``check_views`` is
+``make check_views``, described below, and ``views_timing`` is ``make
+views_timing``, which reads the netlist, the parasitics and the functional SDC
+of each revision with the kit's libraries alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 26 36
+
+   * - file
+     - corner or mode
+     - made by
+     - checked on it
+   * - ``saddleback.gds``
+     -
+     - GDS merge of the routed layout (``make layout``, ``make eco_gds``),
+       copied
+     - Sign-off DRC and LVS of the revision, ``check_views``
+   * - ``saddleback.lef``
+     -
+     - abstract from the routed database (``flow/views_abstract.tcl``)
+     - ``check_views``: size, pins and directions against the routed DEF
+   * - ``saddleback_SS.lib``, ``saddleback_TT.lib``, ``saddleback_FF.lib``
+     - ``func`` at SS, TT and FF
+     - timing model, one corner a session (``flow/views_model.tcl``)
+     - ``check_views``: pins, operating conditions, clock pin, clock to
+       output falling from SS to FF. Arcs are estimates (typical-only SRAM
+       views)
+   * - ``saddleback.v``, ``saddleback_power.v``
+     -
+     - routed netlist of the revision, copied
+     - Sign-off testbench on the netlist, equivalence and LVS of the
+       revision, ``check_views``, ``views_timing``
+   * - ``saddleback_SS.spef``, ``saddleback_FF.spef``
+     - SS at maximum RC, FF at minimum RC
+     - extraction of the routed database (``flow/views_spef.tcl``)
+     - ``check_views`` (present), ``views_timing``
+   * - ``saddleback_func.sdc``, ``saddleback_shift.sdc``
+     - ``func``, ``shift``
+     - timing session after the clock tree (``flow/views_sdc.tcl``)
+     - ``check_views``: no file read or named outside the views.
+       ``views_timing`` (``func`` only): no unconstrained endpoint and no
+       failed check of the constraints
+   * - ``pin_order.txt``
+     -
+     - read from the routed DEF (``flow/views_pins.tcl``)
+     - ``check_views``: every port once, placed as in the DEF and in order
+
 Each timing model is written in a session of its own with only its corner
 loaded, because with several corners loaded every model takes the slow
 corner's clock to output. It is written from the functional constraints with
@@ -229,10 +279,11 @@ constraints, and the reason for each exception is kept as a comment above
 it. Times are in ps and loads in fF. The ECO revision's functional SDC
 carries its 480 ps and 455 ps budgets.
 
-Read by OpenSTA with the delivered netlist, the SS parasitics and the kit's
-SS Liberty alone, the base revision's functional SDC leaves no endpoint
-unconstrained and gives a setup slack of +74.5 ps and a hold slack of
-+33.6 ps.
+Read by OpenSTA with the delivered netlist, the parasitics and the kit's
+Liberty alone (``make views_timing``), the functional SDC of each revision
+leaves no endpoint unconstrained. The slacks that this gives are listed in
+the run records. They differ from sign-off's by the choice of reference
+register described above, and sign-off's figures are the binding ones.
 
 The pin order lists the west and east edges from north to south and the
 north and south edges from west to east, with the index counted from 0 along
@@ -248,6 +299,42 @@ and the pin order lists every port once, where the DEF places it and in order
 along its edge.
 
 
+Timing at the top
+~~~~~~~~~~~~~~~~~
+
+Every arc of the timing models starts or ends at the block's ``clk`` pin and
+includes the block's clock tree. The models give that insertion delay as the
+clock tree path of ``clk``, which is the same in both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - latest arrival (ps)
+     - earliest arrival (ps)
+   * - SS
+     - 326 to 376
+     - 273 to 318
+   * - TT
+     - 246 to 291
+     - 211 to 251
+   * - FF
+     - 201 to 240
+     - 171 to 206
+
+The range follows the slew at the ``clk`` pin. The top's clock tree must
+treat the block's ``clk`` pin as a sink with this delay, so that the clock
+reaches the block's registers together with the top's own registers. The port
+budgets assume that balance. An input budget is the time after the clock edge
+at the block's registers within which the top must bring the input to its
+pin, and an output budget is the time from the clock edge at the block's
+registers that the top may spend from the pin to its capturing register.
+They serve the planning of the top's wires and repeaters, and the top's
+timing run, with the models and the top's own tree, is the check. Where the
+top's tree misses the balance by some skew, that skew is taken from the
+budgets of the ports that it affects.
+
+
 ECO revision
 ------------
 
@@ -261,8 +348,16 @@ longer route from the decoder raises the input delay of the decoder inputs
 The ECO is a script applied to the routed database of the base revision. Clock
 buffers, clock gates and their connections, the macros and every other pin
 stay as they are. At most 1,500 instances are added, resized or moved, and any
-new flop joins an existing clock leaf and scan chain. The ECO netlist is proved
+new flop would join an existing clock leaf and scan chain (the ECO adds none).
+The ECO netlist is proved
 equivalent to the frozen RTL and signed off again with the same limits and the
 new budgets, and a script shows that its clock tree matches the base's. The
 base revision ships without this change, and both revisions are delivered with
 their views. The figures of both revisions are recorded in the run records.
+
+In the ECO revision's views the LEF and the pin order place the SAO pins
+(``sao_valid``, ``sao_ready``, ``sao_data``, ``sao_tag``) on the north edge,
+and every other pin keeps its place, layer and shape. Its functional SDC
+carries the 480 ps and 455 ps budgets, and the arcs of the SAO and decoder
+ports in its timing models follow the moved pins and the repaired paths. Its
+clock tree path is the base's.
