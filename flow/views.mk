@@ -31,9 +31,11 @@ check_views:
 	exit $$status
 
 # each revision's delivered netlist, parasitics and functional SDC, timed with the kit's libraries alone
+VIEWS_TIMING_NAMES ?= $(DESIGN_TOP) $(DESIGN_TOP)_eco
+
 views_timing:
 	@mkdir -p $(VIEWS_DIR)/work/timing; status=0; \
-	for name in $(DESIGN_TOP) $(DESIGN_TOP)_eco; do \
+	for name in $(VIEWS_TIMING_NAMES); do \
 	  for corner in $(VIEW_SPEF_CORNERS); do \
 	    log=$(VIEWS_DIR)/work/timing/$${name}_$$corner.log; \
 	    VIEW_DIR=$(VIEWS_DIR)/$$name VIEW_CORNER=$$corner DESIGN_TOP=$(DESIGN_TOP) PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -154,3 +154,11 @@ needs = ["build/saddleback/final.def", "build/views/saddleback/saddleback.gds", 
          "build/views/saddleback/saddleback_TT.lib", "build/views/saddleback/saddleback_FF.lib",
          "build/views/saddleback/saddleback_SS.spef", "build/views/saddleback/saddleback_FF.spef",
          "build/views/saddleback/saddleback_func.sdc", "build/views/saddleback/saddleback_shift.sdc"]
+
+[[fault]]
+name = "view_sdc_output_delays_dropped"
+build = "sed -i '/^set_output_delay/d' build/views/saddleback/saddleback_func.sdc"
+command = "make views_timing VIEWS_TIMING_NAMES=saddleback"
+says = "unconstrained endpoints"
+needs = ["build/views/saddleback/saddleback.v", "build/views/saddleback/saddleback_SS.spef",
+         "build/views/saddleback/saddleback_FF.spef", "build/views/saddleback/saddleback_func.sdc"]
