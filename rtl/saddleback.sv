@@ -269,6 +269,7 @@ module saddleback #(
   ) u_vfilter (
     .clk               (clk),
     .rst               (rst),
+    .rst_port_n        (rst_n),
     .scan_en           (scan_en),
     .block_valid       (block_valid),
     .block_ready       (block_ready),
@@ -318,6 +319,7 @@ module saddleback #(
   sb_transpose u_transpose (
     .clk            (clk),
     .rst            (rst),
+    .rst_port_n     (rst_n),
     .scan_en        (scan_en),
     .wr_valid       (wr_valid),
     .wr_ready       (wr_ready),
@@ -366,6 +368,7 @@ module saddleback #(
   ) u_hfilter (
     .clk                    (clk),
     .rst                    (rst),
+    .rst_port_n             (rst_n),
     .scan_en                (scan_en),
     .info_out_valid         (info_out_valid),
     .info_out_ready         (info_out_ready),

@@ -3,6 +3,7 @@ module sb_hfilter #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              rst_port_n,
   input  logic              scan_en,
 
   input  logic              info_out_valid,
@@ -607,7 +608,7 @@ module sb_hfilter #(
     end
 
     // two slots that use the line filters never follow each other
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !rst_port_n)
                      !(stage_valid[LINE_STAGE] && control[LINE_STAGE-1][26] && second_half));
 
     assign line_tc = second_half ? tc_held : tc;

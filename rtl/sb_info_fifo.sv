@@ -1,6 +1,7 @@
 module sb_info_fifo (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_port_n,
   input  logic        scan_en,
 
   input  logic        push_valid,
@@ -63,6 +64,6 @@ module sb_info_fifo (
   assign out_info = entry[read_pointer][46:0];
 
   // the vertical filter never pushes into a full fifo
-  assert property (@(posedge clk) disable iff (rst) !(push && count == 3'd4));
+  assert property (@(posedge clk) disable iff (rst || !rst_port_n) !(push && count == 3'd4));
 
 endmodule

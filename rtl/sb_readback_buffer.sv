@@ -1,6 +1,7 @@
 module sb_readback_buffer (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_port_n,
   input  logic         scan_en,
   input  logic         push,
   input  logic [159:0] push_data,
@@ -32,7 +33,7 @@ module sb_readback_buffer (
     assign entry_data[i] = data;
   end
 
-  assert property (@(posedge clk) disable iff (rst) push |-> (count != 3'd4 || pop));
+  assert property (@(posedge clk) disable iff (rst || !rst_port_n) push |-> (count != 3'd4 || pop));
 
   assign head_valid = count != 3'd0;
   assign head_data = entry_data[read_pointer];

@@ -1,6 +1,7 @@
 module sb_transpose (
   input  logic               clk,
   input  logic               rst,
+  input  logic               rst_port_n,
   input  logic               scan_en,
 
   // writes from the vertical filter
@@ -116,6 +117,7 @@ module sb_transpose (
   sb_write_queue u_write_queue (
     .clk          (clk),
     .rst          (rst),
+    .rst_port_n   (rst_port_n),
     .scan_en      (scan_en),
     .offer_lane   (offer_lane),
     .push_data    (wr_data),
@@ -289,6 +291,7 @@ module sb_transpose (
   sb_info_fifo u_info_fifo (
     .clk        (clk),
     .rst        (rst),
+    .rst_port_n (rst_port_n),
     .scan_en    (scan_en),
     .push_valid (info_valid & !rst),
     .push_ctb   (info_ctb),

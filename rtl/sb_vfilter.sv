@@ -3,6 +3,7 @@ module sb_vfilter #(
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                rst_port_n,
   input  logic                scan_en,
 
   input  logic                block_valid,
@@ -80,6 +81,7 @@ module sb_vfilter #(
   sb_readback_buffer u_readback_buffer (
     .clk        (clk),
     .rst        (rst),
+    .rst_port_n (rst_port_n),
     .scan_en    (scan_en),
     .push       (rb_rvalid),
     .push_data  (rb_rdata),

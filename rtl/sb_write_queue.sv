@@ -1,6 +1,7 @@
 module sb_write_queue (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 rst_port_n,
   input  logic                 scan_en,
 
   input  logic [1:0]           offer_lane,
@@ -354,14 +355,17 @@ module sb_write_queue (
     assign bank_addr[b] = addr;
 
     // a granted write finds its block in the bank's registers
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !rst_port_n)
       grant[0] && entry_bank[0][b] |-> data == slot_data[entry_slot[0]] && addr == slot_addr[entry_slot[0]]);
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !rst_port_n)
       grant[1] && entry_bank[1][b] |-> data == slot_data[entry_slot[1]] && addr == slot_addr[entry_slot[1]]);
   end
 
+  // The checks also wait for the raw port reset, because from an arbitrary start state the
+  // registered reset only asserts one edge later.
+
   // never more than eight entries, and a slot for every entry
-  assert property (@(posedge clk) disable iff (rst) next_count <= 4'd8);
-  assert property (@(posedge clk) disable iff (rst) (allocated & ~slot_free) == 8'd0);
+  assert property (@(posedge clk) disable iff (rst || !rst_port_n) next_count <= 4'd8);
+  assert property (@(posedge clk) disable iff (rst || !rst_port_n) (allocated & ~slot_free) == 8'd0);
 
 endmodule

@@ -145,6 +145,7 @@ module front_tb #(
   ) u_vfilter (
     .clk               (clk),
     .rst               (rst),
+    .rst_port_n        (rst_n),
     .scan_en           (1'b0),
     .block_valid       (block_valid),
     .block_ready       (block_ready),

@@ -83,6 +83,7 @@ module hfilter_tb;
   ) dut (
     .clk                    (clk),
     .rst                    (rst),
+    .rst_port_n             (rst_port_n),
     .scan_en                (1'b0),
     .info_out_valid         (info_out_valid),
     .info_out_ready         (info_out_ready),

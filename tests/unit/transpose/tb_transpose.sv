@@ -58,6 +58,7 @@ module tb_transpose;
   sb_transpose dut (
     .clk            (clk),
     .rst            (rst),
+    .rst_port_n     (!rst),
     .scan_en        (1'b0),
     .wr_valid       (wr_valid),
     .wr_ready       (wr_ready),
