@@ -209,6 +209,7 @@ def flat_picture(rng, width, height):
     picture.planes[1][height // 2 - 2:, :] = 800
     random_fields(rng, picture, qp_range=(22, 30), wide_qp=0.0, tc_offsets=False)
     add_single_steps(picture, 40)
+    add_wide_groups(picture)
     return picture
 
 
@@ -257,6 +258,36 @@ def add_single_steps(picture, ctb_x):
         component = 1 if position < 8 else 2
         plane = picture.planes[component]
         plane[30:32, 4 * cbx:4 * cbx + 4] = step_block(8, position % 8, plane[30, 4 * cbx])
+        disable_region(picture, 15, 2 * cbx)
+    copy_chroma_fields(picture)
+
+
+def wide_samples(count, width, level):
+    """Samples whose residuals alternate between the two ends of a residual width."""
+    low = -(1 << (width - 1))
+    high = (1 << (width - 1)) - 1
+    values = [level]
+    for index in range(1, count):
+        values.append(values[-1] + (low if index % 2 else high))
+    return np.array(values)
+
+
+def add_wide_groups(picture):
+    """One group in every slot macro of the first CTB row whose code fills most of its slot.
+
+    Luma groups take residual width 7 (126 bits) and chroma groups width 6 (115 bits), so that a
+    slot bit lost on its way into any macro changes a sample of the group above. Their regions have
+    filtering disabled, so the groups keep the samples.
+    """
+    luma = picture.planes[LUMA]
+    for macro in range(8):
+        bx = 256 * macro + 200
+        luma[60:64, 4 * bx:4 * bx + 4] = wide_samples(16, 7, 600).reshape(4, 4)
+        disable_region(picture, 15, bx)
+    for macro in range(8, 12):
+        cbx = 256 * (macro - 8) + 200
+        for component in (1, 2):
+            picture.planes[component][30:32, 4 * cbx:4 * cbx + 4] = wide_samples(8, 6, 560).reshape(2, 4)
         disable_region(picture, 15, 2 * cbx)
     copy_chroma_fields(picture)
 

@@ -109,3 +109,20 @@ def test_queue_case_keeps_its_bands():
             rows = np.arange(plane.shape[0]) // (64 >> (component != deblock.LUMA))
             band = np.where(rows % 2 == 0, 0b011, 0b100)[:, None]
             assert np.array_equal(np.asarray(plane) >> 7, np.broadcast_to(band, plane.shape))
+
+
+def test_flat_case_fills_a_slot_in_every_macro():
+    picture = make_cases.flat_picture(np.random.default_rng(106), 8192, 72)
+    vertical, _ = deblock.deblock_picture(picture.planes, picture.fields, picture.beta_offset, picture.tc_offset,
+                                          picture.chroma_qp_offsets)
+    longest = [0] * 12
+    for bx in range(8192 // 4):
+        samples, qp, disable = make_cases.stream.luma_group(picture, vertical, bx, 0)
+        length = group_code.pack(samples, qp, disable, False)[1]
+        longest[bx >> 8] = max(longest[bx >> 8], length)
+    for cbx in range(8192 // 8):
+        samples, qp, disable = make_cases.stream.chroma_group(picture, vertical, cbx, 0)
+        length = group_code.pack(samples, qp, disable, True)[1]
+        longest[(2048 + cbx) >> 8] = max(longest[(2048 + cbx) >> 8], length)
+    assert longest[:8] == [126] * 8
+    assert longest[8:] == [115] * 4
