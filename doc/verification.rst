@@ -288,17 +288,50 @@ mutant is caught when some run fails.
      - 70%
      - 95% (19 of 20)
 
-The mutant figures are those of one draw. Every mutant that survives gets a
-better test. A mutant that cannot change the behaviour at any port is argued
-below instead, and the design is not changed to remove one.
+The mutant figures in the table above are those of the default draw. Every
+mutant that survives gets a better test. A mutant that cannot change the
+behaviour at any port is argued below instead, and the design is not changed
+to remove one. Three draws have been run with ``signoff run
+signoff/saddleback.toml --only mutants -j 4`` and the seed given.
 
-A second draw (``--only mutants --seed 2``) also passed its bars, with 26 of
-30 and 19 of 20 caught, but left five survivors that have neither a better
-test nor an argument yet, so they stand as open weaknesses of the testbench:
-``pending_lane[14]`` in ``sb_vfilter``, write data bit 73 of slot macro 7 in
-``sb_sram_256x128``, bit 0 of ``step_edge`` in ``sb_luma_decision``,
-``!head_luma`` in ``sb_hfilter`` and, in control logic, ``!wr_valid`` for
-``output_free`` in ``sb_vfilter``.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - draw
+     - mutants caught
+     - control mutants caught
+     - survivors and what they got
+   * - seed 1 (default, no ``--seed``)
+     - 28 of 30
+     - 19 of 20
+     - ``delta_sum_1[3]`` in ``sb_chroma_line``, ``count[1]`` in
+       ``sb_info_fifo`` and ``lr_ready`` in ``sb_line_store``, all argued
+       below.
+   * - ``--seed 2``
+     - 26 of 30
+     - 19 of 20
+     - See the next paragraph.
+   * - ``--seed 3``
+     - 28 of 30
+     - 20 of 20
+     - ``event_delay2[2]`` stuck at 0 in the sticky event stretch of
+       ``saddleback`` and ``seen == 2 && !third_present`` stuck at 1 in bank 1
+       of ``sb_write_queue``. Both are open.
+
+The seed-2 figures were taken before the flat case changed, and the seed-1 and
+seed-3 figures after it. Of the five seed-2 survivors, write data bit 73 of
+slot macro 7 is now caught by ``+test=spill``. The flat case holds a group
+in each of the twelve slot macros whose code reaches 126 bits (luma) or 115
+bits (chroma), so an inverted slot bit changes a sample at SAO. That mutant, run
+again with the new case, fails on SAO transfer 57,044 of the flat case.
+Bit 0 of ``-step_edge_1`` in ``sb_luma_decision`` and
+``pending_lane[14]`` in ``sb_vfilter`` are argued below. ``!head_luma`` stuck
+at 1 in ``filter_chroma`` of ``sb_hfilter`` is argued below, without a formal
+proof. ``!wr_valid`` stuck at 1 in ``output_free`` of ``sb_vfilter`` is open.
+It lets the vertical filter overwrite a write that the transpose write queue
+refuses, which happens only with seven or more queued blocks. The mutant
+passes every run, so no run appears to fill the queue that far.
 
 
 Mutants argued equivalent
@@ -331,6 +364,39 @@ Mutants argued equivalent
    request waits at the port, the line store therefore holds at most three,
    and ``lr_ready`` is 1. A trace of every testbench run found no cycle with
    ``lr_valid`` high and ``lr_ready`` low.
+
+
+``sb_luma_decision`` in the horizontal filter, bit 0 of ``-step_edge_1`` stuck at 1
+   The mutant raises an even magnitude 2m of p0 - q0 to 2m + 1 when p0 is
+   below q0, and only in the compare with ``tc_limit`` = (5 tc + 1) >> 1 of
+   the strong filter decision. The low two bits of ``tc`` are flops that
+   ``sb_beta_tc`` always loads with 0, because the table is scaled for 10 bit,
+   so ``tc`` is 4k and ``tc_limit`` is 10k. For an even limit, 2m < 10k holds
+   exactly when 2m + 1 < 10k does, so the decision never changes. A proof by
+   property-directed reachability of ``sb_beta_tc`` driving the original and
+   the mutant decision, from a start of zeros, found no input sequence that
+   tells their outputs apart. With ``tc`` left free the same proof fails.
+
+``sb_vfilter``, ``pending_lane[14]`` inverted
+   Bit 14 is bit 3 of the CTB count of the odd block that waits for its even
+   partner. The lane fields travel as one vector from ``pending_lane`` to the
+   write port, so the inverted bit always comes with the held bit of the same
+   block, which is 0 because only a block that is not held is kept there. The
+   transpose buffer reads only bits 1:0 of ``wr_ctb``, and the vertical filter
+   reads ``wr_ctb[0]`` only for a lane 0 block that is held. No port can see
+   the mutant. This argument rests on the code alone. A formal check was tried
+   but not completed, because the clock-gate model used for it did not hold
+   its enable.
+
+``sb_hfilter``, ``!head_luma`` stuck at 1 in ``filter_chroma``
+   The mutant also enables the chroma filter lines on luma slots at strength
+   2. The chroma lines are a pipeline without feedback, and their result is
+   selected for the output only on chroma slots. With two lines a chroma slot
+   uses the lines in two consecutive cycles, and the slot before and after it
+   never uses them, which the filter's own assertion checks, so the first half
+   that a chroma output takes from ``chroma_first`` is always its own. No port
+   can see the mutant. This argument rests on the code alone and has no formal
+   proof.
 
 
 Faults in the project's checks
