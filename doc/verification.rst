@@ -255,9 +255,20 @@ Checks of the project
      - The placed design and the flow's settings against the floorplan and
        scan targets: utilization, keep-outs, pin sides, macro orientation,
        chains and routing layers.
+   * - ``scripts/check_views.py``
+     - The hand-off views of each revision against its routed DEF.
+   * - ``flow/views_sta.tcl``
+     - Each revision's delivered netlist, parasitics and functional SDC,
+       timed with the kit's libraries alone, must leave no endpoint
+       unconstrained and fail no check of the constraints.
+   * - ``scripts/compare_clock_tree.py``, ``scripts/compare_macros.py``
+     - The ECO's clock tree and macros against the base's.
 
 ``make own_checks`` runs the first three on the final layout, and CI runs them
 on the placed design. CI also runs ``make check_floorplan`` after placement.
+``make signoff`` runs the first three on both routed layouts, the views check
+and the views' timing (``make check_views views_timing``), and the ECO's two
+comparisons.
 
 
 Coverage and mutants
@@ -450,6 +461,11 @@ DEF, and it fails on a macro that is missing from either.
      - pin ``sao_valid`` removed from the base's LEF view
      - ``saddleback.lef: 1 ports missing, first sao_valid``
      - every base run
+   * - timing of the views
+     - every ``set_output_delay`` line removed from the base's functional
+       SDC view
+     - ``Warning: There are 313 unconstrained endpoints.``
+     - every base run
    * - ECO budget read-back
      - the ECO's constraints patched to 470 ps of output delay on the SAO
        ports
@@ -470,7 +486,7 @@ DEF, and it fails on a macro that is missing from either.
      - ``macros differ from the base in 1 place``
      - every ECO run
 
-No fault is kept for release runs only. The five base faults took 144 s and
+No fault is kept for release runs only. The six base faults took 296 s and
 the four ECO faults 156 s with ``--only faults -j 4``. The budget fault is the
 slowest, because its clean copy runs the whole ECO (about 95 s) into a
 folder of its own, while the damaged copy stops at the read-back. The
