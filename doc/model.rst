@@ -196,7 +196,7 @@ twenty has its disable flag set. The slice offsets vary per CTB.
      - 768 tails in one CTB row against 512 overflow entries
    * - ``flat``
      - 8192x72 of flat coloured areas, with single one-code steps at every
-       residual position
+       residual position and one wide group in every slot macro
      - 55,296
      - 57,344
      - 0
@@ -240,6 +240,11 @@ and disable flags (0), so the shift changes only samples. In ``flat`` the luma
 steps between neighbouring areas are at least 250 codes at QP 22 to 30 with a tc
 offset of 0, so the luma filter leaves them alone and every group codes within
 its slot.
+In the first CTB row of ``flat`` each of the twelve slot macros also receives
+one group whose residuals alternate between the ends of the widest code that
+fits: width 7 for luma (126 bits) and width 6 for chroma (115 bits). Filtering
+is disabled around these groups, so a slot bit lost on its way into any macro
+changes a sample at SAO. A model test holds every macro to these code lengths.
 
 The generator checks that ``spill`` has more than 512 tails in one CTB row and
 that ``flat`` has none. ``python3 -m pytest tests/model`` runs the model's own
