@@ -131,3 +131,23 @@ estimated. Area is the placed standard-cell and macro area.
      - 0
      - 41,058
      - ``007_eco_revision.rst``
+   * - 12
+     - 164a8e1
+     - whole sign-off of the base revision, recorded
+     - +76.0
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 41,020
+     - ``009_closure_runs.rst``
+   * - 13
+     - 164a8e1
+     - whole sign-off of the ECO revision beside run 12, recorded
+     - +61.0
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 41,058
+     - ``009_closure_runs.rst``
