@@ -1345,12 +1345,20 @@ module saddleback_tb;
     // unrequested fills: another epoch is dropped, the current one is an error
     return_fill({epoch_now - 3'd1, 13'd5}, 64'd0);
     expect_status(32'd0, "STATUS after a fill of another epoch");
-    return_fill({epoch_now, 13'd5}, 64'd0);
-    expect_status(32'h4, "STATUS after a fill with no tail outside");
-    axi_lock();
-    write_register(ADDR_STATUS, 32'h4);
-    expect_register(ADDR_STATUS, 32'd0, "STATUS after clearing bit 2");
-    axi_unlock();
+
+    // A single-cycle event reaches STATUS on one clk_axi phase only, so the
+    // error fill is offered once in each phase.
+    for (int phase = 0; phase < 2; phase++) begin
+      axi_edge();
+      #(control_ns);
+      wait_cycles(phase);
+      return_fill({epoch_now, 13'd5}, 64'd0);
+      expect_status(32'h4, $sformatf("STATUS after a fill with no tail outside, phase %0d", phase));
+      axi_lock();
+      write_register(ADDR_STATUS, 32'h4);
+      expect_register(ADDR_STATUS, 32'd0, "STATUS after clearing bit 2");
+      axi_unlock();
+    end
 
     // The queue and its prefetch buffer take 514 tails, and the last two tails of the first CTB row
     // wait at the held spill port in its register and skid. The groups after them have no tail, so the
