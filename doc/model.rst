@@ -208,6 +208,12 @@ twenty has its disable flag set. The slice offsets vary per CTB.
      - 21,642
      - 0
      - several queued writes for one transpose bank
+   * - ``deep``
+     - 88x64, 96x136, 96x72, 96x136, 96x136 of banded noise
+     - 4,848
+     - 4,966
+     - 0
+     - a full transpose write queue when SAO is ready in a fixed pattern
    * - ``spill_hold``
      - 1408x72, first CTB row noisy, then flat groups
      - 9,504

@@ -425,6 +425,17 @@ def case_queue_pictures():
     return [banded_picture(rng, *size) for size in sizes]
 
 
+def case_deep():
+    """Pictures whose last CTB column is 24 or 32 samples wide, played with SAO ready in a fixed pattern.
+
+    The horizontal filter then reads in step with the writes of the narrow CTB and holds back the oldest
+    queued write, so that the transpose write queue fills until it refuses writes.
+    """
+    rng = np.random.default_rng(111)
+    sizes = ((88, 64), (96, 136), (96, 72), (96, 136), (96, 136))
+    return plain_case([banded_picture(rng, *size) for size in sizes])
+
+
 def case_workload():
     rng = np.random.default_rng(108)
     return plain_case([mixed_picture(rng, 1024, 256, 1, -1)])
@@ -440,6 +451,7 @@ CASES = {
     "flat": case_flat,
     "errors": case_errors,
     "queue": case_queue,
+    "deep": case_deep,
     "workload": case_workload,
 }
 

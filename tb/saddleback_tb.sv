@@ -141,6 +141,9 @@ module saddleback_tb;
   int           sao_next;
   int           sao_picture;
   int           sao_ready_percent;
+  int           sao_pattern_period;
+  int           sao_pattern_ready;
+  int           sao_pattern_step;
   bit           sao_hold_enable;
   int           sao_hold_cycles;
   int           sao_hold_left;
@@ -847,8 +850,13 @@ module saddleback_tb;
       if (sao_hold_left > 0) begin
         sao_hold_left--;
         sao_ready = 1'b0;
+      end else if (sao_pattern_period > 0) begin
+        sao_ready = sao_pattern_step < sao_pattern_ready;
       end else begin
         sao_ready = (sao_random % 100) < sao_ready_percent;
+      end
+      if (sao_pattern_period > 0) begin
+        sao_pattern_step = (sao_pattern_step + 1) % sao_pattern_period;
       end
     end
   end
@@ -1157,6 +1165,23 @@ module saddleback_tb;
     sao_ready_percent = 100;
     start_case("queue");
     wait_case_done();
+
+    // SAO ready in a fixed pattern paces the reads against the writes of a narrow CTB, which fills
+    // the write queue until it refuses writes. Which bank backs up depends on the phase of the
+    // pattern, so the pattern of three in four cycles is played from each of its phases.
+    sao_pattern_period = 4;
+    sao_pattern_ready = 3;
+    for (int phase = 0; phase < 4; phase++) begin
+      sao_pattern_step = phase;
+      start_case("deep");
+      wait_case_done();
+    end
+    sao_pattern_period = 7;
+    sao_pattern_ready = 5;
+    sao_pattern_step = 0;
+    start_case("deep");
+    wait_case_done();
+    sao_pattern_period = 0;
     expect_status(32'd0, "STATUS after clean pictures");
   endtask
 
@@ -2109,6 +2134,9 @@ module saddleback_tb;
     sao_next = 0;
     sao_picture = -1;
     sao_ready_percent = 100;
+    sao_pattern_period = 0;
+    sao_pattern_ready = 0;
+    sao_pattern_step = 0;
     sao_hold_enable = 1'b0;
     sao_hold_cycles = 0;
     sao_hold_left = 0;
