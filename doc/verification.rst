@@ -327,8 +327,9 @@ signoff/saddleback.toml --only mutants -j 4`` and the seed given.
      - 28 of 30
      - 20 of 20
      - ``event_delay2[2]`` stuck at 0 in the sticky event stretch of
-       ``saddleback`` and ``seen == 2 && !third_present`` stuck at 1 in bank 1
-       of ``sb_write_queue``. Both are open.
+       ``saddleback``, which is open, and ``seen == 2 && !third_present``
+       stuck at 1 in bank 1 of ``sb_write_queue``, now caught by
+       ``+test=tall`` (see below).
 
 The seed-2 figures were taken before the flat case changed, and the seed-1 and
 seed-3 figures after it. Of the five seed-2 survivors, write data bit 73 of
@@ -339,10 +340,50 @@ again with the new case, fails on SAO transfer 57,044 of the flat case.
 Bit 0 of ``-step_edge_1`` in ``sb_luma_decision`` and
 ``pending_lane[14]`` in ``sb_vfilter`` are argued below. ``!head_luma`` stuck
 at 1 in ``filter_chroma`` of ``sb_hfilter`` is argued below, without a formal
-proof. ``!wr_valid`` stuck at 1 in ``output_free`` of ``sb_vfilter`` is open.
-It lets the vertical filter overwrite a write that the transpose write queue
-refuses, which happens only with seven or more queued blocks. The mutant
-passes every run, so no run appears to fill the queue that far.
+proof. ``!wr_valid`` stuck at 1 in ``output_free`` of ``sb_vfilter`` is now
+caught by ``+test=tall``, as described next.
+
+Two survivors needed a deeper transpose write queue than any run reached.
+``!wr_valid`` stuck at 1 in ``output_free`` of ``sb_vfilter`` lets the
+vertical filter overwrite a write that the queue refuses, which happens only
+while the queue holds seven or eight blocks. ``seen == 2 && !third_present``
+stuck at 1 in bank 1 of ``sb_write_queue`` acts only on entry 5 of the order
+list. It marks a third block of bank 1 there even when the entry holds the
+bank's second block, so the bank's write register later loads a block from no
+slot. A count over every run of the queue's entries in each cycle found at
+most five entries and at most two blocks of one bank. With SAO always ready
+or ready at random, the horizontal filter's reads step through the banks
+independently of the writes and seldom hold back the oldest queued write
+twice.
+
+With SAO ready in a fixed pattern, the reads keep pace with the writes of a
+CTB whose last column is 24 or 32 samples wide and hold back the oldest queued
+write again and again. The ``deep`` case holds five such pictures.
+``+test=tall`` now plays it after ``queue``, four times with SAO ready in
+three of every four cycles, once from each phase of the pattern, and once with
+SAO ready in five of every seven. The queue then reaches seven entries and
+refuses a write, up to three blocks of one bank are queued, and every bank at
+times holds its second queued block in entry 5 while its first is written.
+Which bank backs up depends on the phase of the pattern, so all four phases
+are played. Each mutant was inserted by hand into a copy of the RTL, and the
+simulator ran ``+test=tall`` with the RTL's assertions off, as the sign-off
+command's mutant runs have them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - first failure in ``+test=tall``
+   * - ``!wr_valid`` stuck at 1 in ``output_free`` of ``sb_vfilter``
+     - SAO transfer 4,265 of ``deep`` (fifth picture, Cr flush column, j 3),
+       with SAO ready in five of every seven cycles
+   * - ``seen == 2 && !third_present`` stuck at 1 in bank 1 of
+       ``sb_write_queue``
+     - SAO transfer 455 of ``deep`` (first picture, luma column 5, j 10),
+       with SAO ready in three of every four cycles from the last phase
+
+The unchanged RTL passes the run with its assertions on.
 
 
 Mutants argued equivalent
