@@ -10,7 +10,7 @@ include eco/eco.mk
 SIGNOFF_CONFIG ?= signoff/saddleback.toml
 MODEL_DIR = build/model
 
-.PHONY: cases model-test model bench mutants ci signoff
+.PHONY: cases model-test model bench mutants mutant-proofs ci signoff
 
 # reference model and test cases
 cases:
@@ -41,6 +41,10 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants
+
+# equivalence proofs of surviving mutants, outside CI
+mutant-proofs:
+	python3 tests/mutants/prove_equivalent.py
 
 # what CI runs
 ci: model-test bench ci_flow own_checks_placed
