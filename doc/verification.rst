@@ -327,9 +327,9 @@ signoff/saddleback.toml --only mutants -j 4`` and the seed given.
      - 28 of 30
      - 20 of 20
      - ``event_delay2[2]`` stuck at 0 in the sticky event stretch of
-       ``saddleback``, which is open, and ``seen == 2 && !third_present``
-       stuck at 1 in bank 1 of ``sb_write_queue``, now caught by
-       ``+test=tall`` (see below).
+       ``saddleback``, now caught by ``+test=spill`` (see below), and
+       ``seen == 2 && !third_present`` stuck at 1 in bank 1 of
+       ``sb_write_queue``, now caught by ``+test=tall`` (see below).
 
 The seed-2 figures were taken before the flat case changed, and the seed-1 and
 seed-3 figures after it. Of the five seed-2 survivors, write data bit 73 of
@@ -337,11 +337,11 @@ slot macro 7 is now caught by ``+test=spill``. The flat case holds a group
 in each of the twelve slot macros whose code reaches 126 bits (luma) or 115
 bits (chroma), so an inverted slot bit changes a sample at SAO. That mutant, run
 again with the new case, fails on SAO transfer 57,044 of the flat case.
-Bit 0 of ``-step_edge_1`` in ``sb_luma_decision`` and
-``pending_lane[14]`` in ``sb_vfilter`` are argued below. ``!head_luma`` stuck
-at 1 in ``filter_chroma`` of ``sb_hfilter`` is argued below, without a formal
-proof. ``!wr_valid`` stuck at 1 in ``output_free`` of ``sb_vfilter`` is now
-caught by ``+test=tall``, as described next.
+Bit 0 of ``-step_edge_1`` in ``sb_luma_decision``, ``pending_lane[14]`` in
+``sb_vfilter`` and ``!head_luma`` stuck at 1 in ``filter_chroma`` of
+``sb_hfilter`` are argued below, each with a formal proof. ``!wr_valid`` stuck
+at 1 in ``output_free`` of ``sb_vfilter`` is now caught by ``+test=tall``, as
+described next.
 
 Two survivors needed a deeper transpose write queue than any run reached.
 ``!wr_valid`` stuck at 1 in ``output_free`` of ``sb_vfilter`` lets the
@@ -384,6 +384,23 @@ command's mutant runs have them.
        with SAO ready in three of every four cycles from the last phase
 
 The unchanged RTL passes the run with its assertions on.
+
+The sticky event stretch holds each core event for two core cycles, because
+``clk_axi`` rises only at every second core edge. With ``event_delay2[2]``
+stuck at 0 a fill error lasts one core cycle, and ``STATUS`` bit 2 is set only
+when that cycle ends at a ``clk_axi`` edge. ``+test=spill`` offered its one
+fill of the current epoch with no tail outside in the phase that still sets the
+bit. It now offers that fill twice, one core cycle apart, so that the two
+events fall on opposite phases of ``axi_phase``, and it reads and clears
+``STATUS`` after each. The mutant was inserted by hand into a copy of the RTL,
+and ``+test=spill`` then fails in the simulator on the first of the two
+fills and passes the second:
+
+.. code-block:: text
+
+   error: STATUS after a fill with no tail outside, phase 0: register 0x00c reads 0x00000000, expected 0x00000004 (cycle 40845)
+
+The unchanged RTL passes every run.
 
 
 Mutants argued equivalent
@@ -436,9 +453,11 @@ Mutants argued equivalent
    block, which is 0 because only a block that is not held is kept there. The
    transpose buffer reads only bits 1:0 of ``wr_ctb``, and the vertical filter
    reads ``wr_ctb[0]`` only for a lane 0 block that is held. No port can see
-   the mutant. This argument rests on the code alone. A formal check was tried
-   but not completed, because the clock-gate model used for it did not hold
-   its enable.
+   the mutant. A miter of ``sb_vfilter`` against its mutant, at ``LINES`` = 2
+   and from a start of zeros, proves that every output but bit 3 of
+   ``wr_ctb[0]`` is equal in every cycle. The same proof fails when that bit is
+   compared too, and when the clock gate of ``pending_lane`` is enabled for
+   every odd block, held ones included, where ``rb_valid`` differs.
 
 ``sb_hfilter``, ``!head_luma`` stuck at 1 in ``filter_chroma``
    The mutant also enables the chroma filter lines on luma slots at strength
@@ -446,9 +465,52 @@ Mutants argued equivalent
    selected for the output only on chroma slots. With two lines a chroma slot
    uses the lines in two consecutive cycles, and the slot before and after it
    never uses them, which the filter's own assertion checks, so the first half
-   that a chroma output takes from ``chroma_first`` is always its own. No port
-   can see the mutant. This argument rests on the code alone and has no formal
-   proof.
+   that a chroma output takes from ``chroma_first`` is always its own. The
+   mutant does change ``out_data`` while ``out_valid`` is low, where the
+   data has no meaning, and no port can see it otherwise. A miter of
+   ``sb_hfilter`` against its mutant, at ``LINES`` = 2 and from a start of
+   zeros, proves that ``out_data`` is equal whenever ``out_valid`` is high and
+   every other output in every cycle, with the filter's assertion taken as an
+   assumption. Every testbench run checks that assertion. Without the
+   assumption the proof fails, and it also fails when ``out_data`` is
+   compared while ``out_valid`` is low.
+
+Both miters use the project's latch model of the clock gate, which holds its
+enable while the clock is high, and drive ``scan_en`` at 0 and ``rst`` from
+``rst_port_n`` through a flop, as the top does. Their inputs are otherwise
+free in every cycle. Signal correspondence first merges the register pairs
+that agree, and property-directed reachability then proves the rest.
+``make mutant-proofs`` runs ``tests/mutants/prove_equivalent.py``, which
+builds each miter from ``rtl/``, requires each proof to hold and each of the
+failing inputs above to fail, and takes about 15 minutes. A step is half a
+clock cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - mutant
+     - miter
+     - result
+   * - ``pending_lane[14]``
+     - every output but bit 3 of ``wr_ctb[0]``
+     - proved
+   * - ``pending_lane[14]``
+     - every output
+     - fails on ``wr_ctb`` at step 15
+   * - ``pending_lane[14]``
+     - held blocks kept in ``pending_lane``
+     - fails on ``rb_valid`` at step 45
+   * - ``!head_luma``
+     - ``out_data`` while ``out_valid`` is high, the rest in every cycle,
+       with the assumption
+     - proved
+   * - ``!head_luma``
+     - the same without the assumption
+     - fails on ``out_data`` at step 35
+   * - ``!head_luma``
+     - every output in every cycle, with the assumption
+     - fails on ``out_data`` at step 41
 
 
 Faults in the project's checks
