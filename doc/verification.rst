@@ -324,15 +324,17 @@ signoff/saddleback.toml --only mutants -j 4`` and the seed given.
      - 19 of 20
      - See the next paragraph.
    * - ``--seed 3``
-     - 28 of 30
+     - 30 of 30
      - 20 of 20
      - ``event_delay2[2]`` stuck at 0 in the sticky event stretch of
        ``saddleback``, now caught by ``+test=spill`` (see below), and
        ``seen == 2 && !third_present`` stuck at 1 in bank 1 of
        ``sb_write_queue``, now caught by ``+test=tall`` (see below).
 
-The seed-2 figures were taken before the flat case changed, and the seed-1 and
-seed-3 figures after it. Of the five seed-2 survivors, write data bit 73 of
+The seed-2 figures were taken before the flat case changed, and the seed-1
+figures after it. The seed-3 figures were taken again after the spill run's
+fill error and the ``deep`` case were added, and every mutant of that draw is
+caught. Of the five seed-2 survivors, write data bit 73 of
 slot macro 7 is now caught by ``+test=spill``. The flat case holds a group
 in each of the twelve slot macros whose code reaches 126 bits (luma) or 115
 bits (chroma), so an inverted slot bit changes a sample at SAO. That mutant, run
