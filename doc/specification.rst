@@ -1065,12 +1065,18 @@ and the interface specification and compares every SAO transfer in order.
      - more than 512 tails in a CTB row, spill and fill order
    * - ``flat``
      - an 8192x72 picture of flat coloured areas, with groups that hold a
-       single one-code step at every residual position
+       single one-code step at every residual position and one wide group in
+       every slot macro
      - no tail at all, every slot macro written, every residual width bit
    * - ``queue``
      - four pictures (136x512, 200x384, 144x384, 72x384) of noise in bands
        that alternate by CTB row
      - narrow last CTB columns that queue several writes for one bank
+   * - ``deep``
+     - five pictures of 88 or 96 samples wide (last CTB column 24 or 32
+       samples) and 64 to 136 high
+     - with SAO ready in a fixed pattern, a full write queue that refuses a
+       write
    * - ``spill_hold``
      - a 1408x72 picture whose first CTB row leaves 516 tails, then flat
        groups

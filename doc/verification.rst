@@ -44,7 +44,7 @@ makes no progress for 20,000 cycles. Every run ends in ``BENCH PASS`` or
 ``BENCH FAIL``.
 
 The runs are listed in ``design.json`` and selected with ``+test``. The twelve
-runs take about 15 s together on the RTL, against a budget of 40 s.
+runs take about 13 s together on the RTL, against a budget of 40 s.
 
 .. list-table::
    :header-rows: 1
@@ -58,10 +58,12 @@ runs take about 15 s together on the RTL, against a budget of 40 s.
      - The ordinary stream with SAO ready 70% of the cycles, and ``STATUS``
        clear afterwards.
    * - ``+test=tall``
-     - ``tall``, ``queue``
+     - ``tall``, ``queue``, ``deep``
      - A partial CTB column and a partial last CTB row, then pictures whose
        last CTB column is narrow, with SAO always ready, which back up the
-       transpose write queue.
+       transpose write queue. ``deep`` follows five times with SAO ready in a
+       fixed pattern (three of four cycles from each phase, then five of
+       seven), which fills the write queue until it refuses a write.
    * - ``+test=b2b``
      - ``b2b``
      - Back-to-back pictures of different sizes and chroma QP offsets, with
@@ -187,6 +189,11 @@ that alternate with the CTB row. The vertical filter moves no sample out of its
 band, so bits 9:7 of every block in the transpose buffer are 011 or 100, and a
 stuck bit among them shows in either sense. A model test holds the case to
 these bands.
+
+The ``deep`` case holds five pictures (88x64, 96x136, 96x72 and twice 96x136)
+whose last CTB column is 24 or 32 samples wide. Played with SAO ready in a
+fixed pattern, they fill the transpose write queue to seven entries, so that it
+refuses a write, and queue up to three blocks of one bank.
 
 
 Unit testbenches
