@@ -151,3 +151,23 @@ estimated. Area is the placed standard-cell and macro area.
      - 0
      - 41,058
      - ``009_closure_runs.rst``
+   * - 14
+     - b8e4507
+     - release run of the base revision from a clean clone
+     - +76.0
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 41,020
+     - ``010_release.rst``
+   * - 15
+     - b8e4507
+     - release run of the ECO revision beside run 14
+     - +61.0
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 41,058
+     - ``010_release.rst``
