@@ -327,9 +327,12 @@ signoff/saddleback.toml --only mutants -j 4`` and the seed given.
        ``sb_info_fifo`` and ``lr_ready`` in ``sb_line_store``, all argued
        below.
    * - ``--seed 2``
-     - 26 of 30
-     - 19 of 20
-     - See the next paragraph.
+     - 27 of 30 (26 before the flat and ``deep`` cases)
+     - 20 of 20 (19 before)
+     - Bit 0 of ``-step_edge_1`` in ``sb_luma_decision``,
+       ``pending_lane[14]`` in ``sb_vfilter`` and ``!head_luma`` in
+       ``sb_hfilter``, each proved below. The other two first survivors are
+       now caught, as the next paragraph says.
    * - ``--seed 3``
      - 30 of 30
      - 20 of 20
@@ -338,8 +341,9 @@ signoff/saddleback.toml --only mutants -j 4`` and the seed given.
        ``seen == 2 && !third_present`` stuck at 1 in bank 1 of
        ``sb_write_queue``, now caught by ``+test=tall`` (see below).
 
-The seed-2 figures were taken before the flat case changed, and the seed-1
-figures after it. The seed-3 figures were taken again after the spill run's
+The seed-2 draw was first taken before the flat case changed and taken again
+at commit 9165fcb, after the testbench changes below. The seed-1 figures were
+taken after the flat case changed. The seed-3 figures were taken again after the spill run's
 fill error and the ``deep`` case were added, and every mutant of that draw is
 caught. Of the five seed-2 survivors, write data bit 73 of
 slot macro 7 is now caught by ``+test=spill``. The flat case holds a group
