@@ -295,10 +295,10 @@ mutant is caught when some run fails.
      - result
    * - line coverage
      - 90%
-     - 99.1% (1,706 of 1,722)
+     - 99.2% (1,709 of 1,722)
    * - branch coverage
      - 90%
-     - 98.1% (654 of 667)
+     - 99.0% (660 of 667)
    * - mutants caught
      - 85%
      - 93.3% (28 of 30)
@@ -306,7 +306,10 @@ mutant is caught when some run fails.
      - 70%
      - 95% (19 of 20)
 
-The mutant figures in the table above are those of the default draw. Every
+The figures in the table above are those of ``make bench`` in the CI run of
+commit 9165fcb. The release run of commit b8e4507, before the ``deep`` case
+and the spill run's second fill error, covered 99.1% of lines (1,706) and
+98.1% of branches (654). The mutant figures are those of the default draw. Every
 mutant that survives gets a better test. A mutant that cannot change the
 behaviour at any port is argued below instead, and the design is not changed
 to remove one. Three draws have been run with ``signoff run
