@@ -306,8 +306,8 @@ mutant is caught when some run fails.
      - 70%
      - 95% (19 of 20)
 
-The figures in the table above are those of ``make bench`` in the CI run of
-commit 9165fcb. The release run of commit b8e4507, before the ``deep`` case
+The figures in the table above are those of ``make bench`` in a run of the CI
+script on a clean clone of commit 9165fcb. The release run of commit b8e4507, before the ``deep`` case
 and the spill run's second fill error, covered 99.1% of lines (1,706) and
 98.1% of branches (654). The mutant figures are those of the default draw. Every
 mutant that survives gets a better test. A mutant that cannot change the
