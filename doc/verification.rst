@@ -381,7 +381,7 @@ SAO ready in five of every seven. The queue then reaches seven entries and
 refuses a write, up to three blocks of one bank are queued, and every bank at
 times holds its second queued block in entry 5 while its first is written.
 Which bank backs up depends on the phase of the pattern, so all four phases
-are played. Each mutant was inserted by hand into a copy of the RTL, and the
+are played. Each mutant was inserted alone into a copy of the RTL, and the
 simulator ran ``+test=tall`` with the RTL's assertions off, as the sign-off
 command's mutant runs have them.
 
@@ -408,7 +408,7 @@ when that cycle ends at a ``clk_axi`` edge. ``+test=spill`` offered its one
 fill of the current epoch with no tail outside in the phase that still sets the
 bit. It now offers that fill twice, one core cycle apart, so that the two
 events fall on opposite phases of ``axi_phase``, and it reads and clears
-``STATUS`` after each. The mutant was inserted by hand into a copy of the RTL,
+``STATUS`` after each. The mutant was inserted alone into a copy of the RTL,
 and ``+test=spill`` then fails in the simulator on the first of the two
 fills and passes the second:
 

@@ -14,7 +14,7 @@ gave the same netlist, byte for byte.
 ``make signoff SIGNOFF_FLAGS=--record`` built both revisions and their views
 and ran the own checks, which all passed. The ECO's whole run was killed by
 the kernel after 415 s, when the machine ran out of memory with other jobs
-beside the two runs. It was started again by hand with the same command
+beside the two runs. It was started again on its own with the same command
 (``signoff run signoff/saddleback_eco.toml --record -j 6``) on the same build
 and ran to the end beside the base's run. The ECO's clock-tree and macro
 comparisons and its equivalence had passed on the same layout at 08:08 and
