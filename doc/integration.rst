@@ -334,6 +334,14 @@ timing run, with the models and the top's own tree, is the check. Where the
 top's tree misses the balance by some skew, that skew is taken from the
 budgets of the ports that it affects.
 
+The block's own hold margin is small: +4.5 ps at FF in sign-off of both
+revisions, on an overflow-queue register pair inside the block, and +6.1 ps
+in the views' timing read. A top that times the block flat, with the
+delivered netlist and parasitics under its own clock tree, can read hold
+paths inside the block a few picoseconds worse than the block's own run, so
+hold at FF is to be judged in that flat run and repaired there where it
+fails; the timing models hide paths inside the block.
+
 
 ECO revision
 ------------
