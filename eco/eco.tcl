@@ -120,7 +120,7 @@ puts "port cells moved: $moved_cells"
 # Repair on the port paths. Hold is left to the repair on routed wires, because the base meets it
 # and only the routed wires show what a resized cell did to it.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
 report_port_paths $reports_dir/eco_placed_ports.rpt $timing_corners
 
 # Only the cells that the ECO added, resized or moved are placed: every other cell is locked

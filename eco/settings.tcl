@@ -4,6 +4,11 @@ set sdc_eco eco/func.sdc
 set eco_cell_limit 1500
 set eco_port_pattern sao_*
 
+# The decoder's 455 ps reaches clock gates of the input stage, whose clock comes about 150 ps ahead
+# of the registers' mean, and sign-off read those paths about 4 ps worse than the repair did. The
+# ECO's own repair therefore aims further than the base's.
+set eco_setup_margin 75
+
 # Sign-off read slews on the long port nets over the limit where the router's own extraction had
 # them under it, so limits are repaired with a margin in percent.
 set eco_slew_margin 10

@@ -11,12 +11,13 @@ own_checks_run = @status=0; \
 
 .PHONY: own_checks own_checks_placed own_checks_eco
 
+# the chains are reordered by clock leaf after the tree
 own_checks:
-	$(call own_checks_run,,final)
+	$(call own_checks_run,--chains $(R)/scan_chains_cts.txt,final)
 
 own_checks_placed: $(R)/placed.def
 	$(call own_checks_run,--placed,placed)
 
 # the ECO keeps the base's scan chains
 own_checks_eco:
-	$(call own_checks_run,--chains $(R)/scan_chains.txt,eco,$(ECO_RESULTS))
+	$(call own_checks_run,--chains $(R)/scan_chains_cts.txt,eco,$(ECO_RESULTS))

@@ -71,6 +71,55 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 check_placement -verbose
+
+# Scan links between flops of one clock leaf meet hold without a hold cell, while links between
+# leaves need one in most cases, since the clock paths part high in the tree. Each chain keeps its
+# flops, and is reordered so that the flops of a leaf follow each other, with the leaves in the
+# order in which the chain first reaches them.
+set chains [dict create]
+set order [open $results_dir/scan_chains.txt]
+foreach line [split [string trimright [read $order] \n] \n] {
+  lassign $line chain name
+  set flop [$block findInst $name]
+  if {$flop eq "NULL"} {
+    error "scan flop $name of chain $chain is not in the design"
+  }
+  dict lappend chains $chain $flop
+}
+close $order
+
+set order [open $results_dir/scan_chains_cts.txt w]
+set leaf_links 0
+dict for {chain flops} $chains {
+  set leaves [dict create]
+  foreach flop $flops {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set flops [concat {*}[dict values $leaves]]
+  set previous [[$block findBTerm scan_in\[$chain\]] getNet]
+  set link 0
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    set output [$flop findITerm QN]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block scan_link_${chain}_$link]
+      $output connect $previous
+    }
+    puts $order "$chain [$flop getName]"
+    incr link
+  }
+  set buffer [$block findInst scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $previous
+  set last [[lindex $flops end] getBBox]
+  $buffer setLocation [$last xMin] [$last yMin]
+  $buffer setPlacementStatus PLACED
+  incr leaf_links [expr {[llength $flops] - [dict size $leaves]}]
+}
+close $order
+puts "scan links within a clock leaf: $leaf_links"
+detailed_placement
+check_placement -verbose
 estimate_parasitics -placement
 
 read_tree_constraints $sdc_func
@@ -79,6 +128,32 @@ read_tree_constraints $sdc_func
 unset_dont_use $hold_cells
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+
+# The arbiter's grant selects the address and enable of every transpose bank, so a hold cell
+# between the select and a macro pin would lie on the arbiter path. The nets from each select to
+# its macro pins, through any buffers and inverters, are kept as they are, and hold repair then
+# delays the short paths ahead of the select.
+set transpose_control_nets 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![regexp {^u_transpose} [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^(addr_in|ce_in|we_in)} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    while {$net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      incr transpose_control_nets
+      set driver NULL
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+}
+puts "transpose control nets kept: $transpose_control_nets"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -76,6 +76,7 @@ $(R)/%.odb: $(R)/%.stamp
 
 $(R)/placed.def $(R)/placed.v: $(R)/detail_place.odb
 $(R)/final.def $(R)/final.v: $(R)/detail_route.odb
+$(R)/scan_chains_cts.txt: $(R)/cts.odb
 
 # GDS: the routed DEF streamed with the cells' layouts; the SRAMs have no layout and stay black boxes
 GDS_MERGE = python3 scripts/merge_gds.py --def $(R)/final.def --top $(DESIGN_TOP) \

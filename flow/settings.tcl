@@ -80,8 +80,10 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx
 set clock_max_skew 25
 set clock_sink_cluster 24
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set setup_margin 5
-set hold_margin 5
+# The block promises 50 ps of setup at SS and 15 ps of hold at every corner. Sign-off read hold
+# at FF about 3 ps under the routed repair's figure, so repair aims 5 ps past each promise.
+set setup_margin 55
+set hold_margin 20
 # Hold buffers are weak cells, and one on a long net came within 1 ps of its slew limit at sign-off,
 # so limits are repaired with a margin in percent.
 set slew_margin 10

@@ -8,7 +8,7 @@ VIEW_CORNERS = SS TT FF
 VIEW_SPEF_CORNERS = SS FF
 VIEW_MODES = func shift
 
-.PHONY: views views_eco view_set check_views views_timing
+.PHONY: views views_eco view_set check_views views_timing paths
 
 # each revision is made by the same rules in a make of its own
 views:
@@ -46,6 +46,18 @@ views_timing:
 	  done; \
 	done; \
 	exit $$status
+
+# worst paths, arbiter paths and transpose read paths of each revision, mode and corner, four
+# sessions side by side
+PATHS_DIR ?= build/paths
+PATHS_JOBS ?= 4
+
+paths:
+	@for name in $(VIEWS_TIMING_NAMES); do mkdir -p $(PATHS_DIR)/$$name; \
+	  for mode in $(VIEW_MODES); do for corner in $(VIEW_SPEF_CORNERS); do echo "$$name $$mode $$corner"; done; done; \
+	done | xargs -P $(PATHS_JOBS) -L 1 sh -c 'VIEW_DIR=$(VIEWS_DIR)/$$0 VIEW_MODE=$$1 VIEW_CORNER=$$2 DESIGN_TOP=$(DESIGN_TOP) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PATHS_DIR=$(PATHS_DIR)/$$0 sta -no_init -exit flow/paths.tcl > $(PATHS_DIR)/$$0/$${1}_$$2.log 2>&1 \
+	  && grep -q "^end of paths" $(PATHS_DIR)/$$0/$${1}_$$2.log && echo "$$0 $$1 $$2: $$(grep -h "^setup\|^hold" $(PATHS_DIR)/$$0/$${1}_$$2.log | tr "\n" " ")"'
 
 ifdef VIEW_NAME
 V := $(VIEWS_DIR)/$(VIEW_NAME)

@@ -35,6 +35,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# hold margin that the top can rely on, kept inside the block because flat timing at the top reads
+# hold a few ps worse than the block's own sign-off
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.015
+
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp", "s_axi_rresp"]
@@ -116,10 +122,10 @@ sources.VSS = [
 
 [[fault]]
 name = "scan_link_cut"
-build = "python3 tests/faults/damage_netlist.py build/saddleback/final.v cut-scan-in build/saddleback/scan_chains.txt 5 800"
-command = "python3 scripts/scan_shift_sim.py --results build/saddleback --out build/faults/scan"
+build = "python3 tests/faults/damage_netlist.py build/saddleback/final.v cut-scan-in build/saddleback/scan_chains_cts.txt 5 800"
+command = "python3 scripts/scan_shift_sim.py --results build/saddleback --chains build/saddleback/scan_chains_cts.txt --out build/faults/scan"
 says = "is missing or unconnected"
-needs = ["build/saddleback/final.v", "build/saddleback/scan_chains.txt"]
+needs = ["build/saddleback/final.v", "build/saddleback/scan_chains_cts.txt"]
 
 [[fault]]
 name = "sao_valid_never_reset"

@@ -61,6 +61,12 @@ figure = "eco_cells"
 value = "cells_added + cells_resized + cells_moved + cells_removed"
 max = 1500
 
+# hold margin that the top can rely on, kept inside the block because flat timing at the top reads
+# hold a few ps worse than the block's own sign-off
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.015
+
 # one feed point per bump, 50 um apart on each rail, VSS offset by 25 um
 [power]
 sources.VDD = [
