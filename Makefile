@@ -55,6 +55,9 @@ ci: model-test bench ci_flow own_checks_placed
 # SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_THREADS ?= 6
 SIGNOFF_FLAGS ?=
+# The ECO's whole run starts this long after the base's, so that the timing and power steps of
+# the two runs, which take the most memory, do not overlap. Together they once ran out of 47 GB.
+SIGNOFF_STAGGER ?= 600
 SIGNOFF_LOGS ?= build/signoff_logs
 
 signoff_step = start=$$(date +%s); $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; step_status=$$?; \
@@ -67,6 +70,7 @@ signoff:
 	( $(call signoff_step,signoff_base,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)) ) & base=$$!; \
 	( lane=0; \
 	  $(call signoff_step,eco_checks,$(MAKE) --no-print-directory eco_clock_tree eco_macros eco_equivalence) || lane=1; \
+	  sleep $(SIGNOFF_STAGGER); \
 	  $(call signoff_step,signoff_eco,signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)) || lane=1; \
 	  exit $$lane ) & eco=$$!; \
 	( lane=0; \

@@ -99,8 +99,11 @@ then makes these changes:
    moved next to its new pin.
 4. Slew and capacitance are repaired with a margin of 10% below their
    limits, because sign-off reads the long port nets slower than the router's
-   own extraction. Setup is then repaired by sizing and buffering, which only
-   the SAO output paths need. The hold cells stay barred, so that no delay
+   own extraction. Setup is then repaired by sizing and buffering, aiming at
+   75 ps, 20 ps beyond the base's aim, because the decoder inputs reach clock
+   gates of the input stage whose clock comes well ahead of the registers'
+   mean, and sign-off reads those paths a few picoseconds worse than the
+   repair does. The hold cells stay barred, so that no delay
    cell lands on a port path.
 5. Every cell that the ECO did not add, resize or move is locked, the changed
    cells are legalized, and the locks are released.

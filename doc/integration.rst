@@ -313,14 +313,14 @@ clock tree path of ``clk``, which is the same in both revisions:
      - latest arrival (ps)
      - earliest arrival (ps)
    * - SS
-     - 326 to 376
-     - 273 to 318
+     - 331 to 379
+     - 274 to 319
    * - TT
-     - 246 to 291
-     - 211 to 251
+     - 250 to 292
+     - 212 to 252
    * - FF
-     - 201 to 240
-     - 171 to 206
+     - 203 to 241
+     - 172 to 207
 
 The range follows the slew at the ``clk`` pin. The top's clock tree must
 treat the block's ``clk`` pin as a sink with this delay, so that the clock
@@ -334,13 +334,16 @@ timing run, with the models and the top's own tree, is the check. Where the
 top's tree misses the balance by some skew, that skew is taken from the
 budgets of the ports that it affects.
 
-The block's own hold margin is small: +4.5 ps at FF in sign-off of both
-revisions, on an overflow-queue register pair inside the block, and +6.1 ps
-in the views' timing read. A top that times the block flat, with the
-delivered netlist and parasitics under its own clock tree, can read hold
-paths inside the block a few picoseconds worse than the block's own run, so
-hold at FF is to be judged in that flat run and repaired there where it
-fails; the timing models hide paths inside the block.
+The block keeps its own hold margin. Its layout repairs hold to 20 ps at
+every corner, and sign-off holds both revisions to at least 15 ps at SS and
+FF in both modes (a goal of each sign-off configuration). The recorded sign-off runs
+of release 1.1 (runs 21 and 22) read +18.8 ps at FF and +47.7 ps at SS in both
+revisions and both modes, and the views' timing read of the delivered netlist
+and parasitics gives +21.4 ps at FF and +49.7 ps at SS in both revisions. A top
+that times the block flat, with its own clock arrivals and parasitics, can
+read hold inside the block a few picoseconds worse than the block's own run,
+and the margin leaves room for that. The top need not repair hold inside the
+block, and the timing models hide paths inside it.
 
 
 ECO revision

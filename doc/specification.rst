@@ -741,9 +741,13 @@ at reset entry and exit.
 The modes are ``func`` and ``shift``. Every register is a scan flop, and every
 clock gate has its test enable on ``scan_en``. The 16 chains run from
 ``scan_in[15:0]`` to ``scan_out[15:0]`` and are stitched by placement after
-the first global placement. The RTL declares the scan ports and ties
-``scan_out`` to 0 until the chains are stitched. The chain lengths are recorded
-in the run records.
+the first global placement. Once the clock tree is built, each chain keeps its
+flops and is reordered so that the flops of one clock leaf follow each other.
+A link between two flops of one leaf meets hold at FF without a hold cell,
+while a link between leaves needs one in most cases, because the two clock
+paths part high in the tree and the derates apply to both branches. The RTL
+declares the scan ports and ties ``scan_out`` to 0 until the chains are
+stitched. The chain lengths are recorded in the run records.
 
 Sticky events of the core (early start, dropped blocks, fill error) are
 single-cycle pulses in the core domain. The core stretches each to two core
@@ -837,6 +841,35 @@ is about 39 um high in a 207 um core before halos.
 Macros lie flush with the core edge and on the placement grid, with halos and
 channels sized from the congestion map. Cells stay out of channels narrower
 than 14 um. Signals are routed on M2 to M7.
+
+Edge-parameter store
+~~~~~~~~~~~~~~~~~~~~
+
+The largest cluster of transpose-buffer cells lies at the west edge, north of
+the input stage and far from the transpose row. It is the edge-parameter
+store: 2,016 flops for the two CTB halves and the four column areas, with
+their write decode, the read multiplexer and the 10-bit registered read. Its
+inputs are the two write lanes of the vertical filter (about 48 bits of block
+position, strength, QP and disable flag) and the 14-bit read position from the
+horizontal filter's window walk. Its output is the registered read (top-edge
+strength, QP and disable flag), which joins the horizontal filter's input word
+east of the transpose row.
+
+Global placement puts the store at the west edge because every write-lane bit
+and every decoded write enable fans out to tens or hundreds of its flops,
+while its read side is 14 address bits in and 10 bits out. The window walk's
+read-position registers follow it west, so the read position and the read
+data cross about 170 um of the core, and the write lanes about 90 um.
+
+Read on the release 1.0 layout at SS, the read position reaches the read
+registers with 114 ps of slack, the read data reaches the horizontal filter
+with 321 ps and the write lanes reach the store with 115 ps, against 76 ps on
+the block's worst path. The global router's congested cells all lie between
+x = 80 and 240 um and y = 80 and 200 um, below and between the transpose banks,
+except two at the south edge, and none at the west edge. That band is where
+the store would stand if it were placed by the data flow. The crossing wires
+switch about 0.2 mW of the block's 159 mW (an estimate from their length).
+The store is therefore left where global placement puts it.
 
 Pins
 ~~~~
@@ -996,9 +1029,14 @@ Arbiter path
 
 The second runs from the request registers through the bank compare and the
 grant to the enables and addresses of the macros. It is the tighter of the two.
-The macro inputs need hold buffers at every corner, because a register that
-drives a macro pin directly misses the macro's 50 ps hold at FF, and those
-buffers lie on the long path too.
+The macro inputs need hold delay at FF, because a register that drives a macro
+pin through the select alone barely meets the macro's 50 ps hold there. A hold
+cell placed between the select and the pin would lie on the long path too, and
+a cell sized for FF takes two to three times its FF delay at SS. The layout
+therefore keeps the nets from each address and enable select to its macro
+pins free of hold cells, and hold repair delays the short paths ahead of the
+select. The table gives the plan's estimate with the hold delay on the long
+path.
 
 .. list-table::
    :header-rows: 1
@@ -1029,7 +1067,9 @@ enables.
 
 The arbiter is therefore placed at the control-pin ends of the banks. Every
 other long path is pipelined in the RTL. Both paths are reported in the run
-records.
+records. Some hold delay can still reach the arbiter path where one register
+feeds both the compare and a select input, as a read-back position register
+does.
 
 
 Verification plan

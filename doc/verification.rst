@@ -250,7 +250,10 @@ Checks of the project
      - checks
    * - ``scripts/scan_shift_sim.py``
      - Shifts a known pattern through each of the 16 scan chains of the
-       netlist and compares what comes out.
+       netlist and compares what comes out. The placed netlist is read with
+       the chain order of stitching (``scan_chains.txt``), and the routed
+       netlists of both revisions with the order after the clock tree, which
+       groups the flops of each clock leaf (``scan_chains_cts.txt``).
    * - ``scripts/xprop_sim.py``
      - Starts the netlist from unknown values, resets it, runs a few decoder
        blocks and requires every control output to be known.

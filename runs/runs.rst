@@ -171,3 +171,73 @@ estimated. Area is the placed standard-cell and macro area.
      - 0
      - 41,058
      - ``010_release.rst``
+   * - 16
+     - 9fdd0d3
+     - sign-off timing of both revisions of release 1.0, views' path read
+     - +76.0
+     - 0
+     - +4.5 (FF)
+     - 0
+     - 0
+     - 41,020
+     - ``011_hold_margin.rst``
+   * - 17
+     - 9fdd0d3, working tree
+     - detailed routing, hold repaired to 20 ps, select-to-pin nets kept
+     - +37.6 (router)
+     - 0
+     - +20.9 (FF, router)
+     - 0
+     - 0
+     - 41,689
+     - ``011_hold_margin.rst``
+   * - 18
+     - 9fdd0d3, working tree
+     - as run 17 with setup repaired to 55 ps; sign-off timing
+     - +99.7
+     - 0
+     - +17.4 (FF)
+     - 0
+     - 0
+     - 41,614
+     - ``011_hold_margin.rst``
+   * - 19
+     - 9fdd0d3, working tree
+     - as run 18 with power recovery, and with 18 ps of hold
+     - +89.5 and +71.9 (router)
+     - 0
+     - +20.1 and +19.3 (FF, router)
+     - 0
+     - 0
+     - 41,609 and 41,509
+     - ``011_hold_margin.rst``
+   * - 20
+     - 9fdd0d3, working tree
+     - as run 18 with chains reordered by clock leaf; sign-off timing of both revisions
+     - +82.6
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0
+     - 40,785
+     - ``011_hold_margin.rst``
+   * - 21
+     - 1b00f14
+     - whole sign-off of the base revision, recorded
+     - +82.6
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0
+     - 40,785
+     - ``011_hold_margin.rst``
+   * - 22
+     - 1b00f14
+     - whole sign-off of the ECO revision, recorded
+     - +66.8
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0
+     - 40,792
+     - ``011_hold_margin.rst``
