@@ -241,3 +241,43 @@ estimated. Area is the placed standard-cell and macro area.
      - 0
      - 40,792
      - ``011_hold_margin.rst``
+   * - 23
+     - 15cfb03
+     - release run of the base revision from a clean clone (no lock beside it)
+     - +82.6
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0
+     - 40,785
+     - ``012_release.rst``
+   * - 24
+     - 15cfb03
+     - release run of the ECO revision beside run 23
+     - +66.8
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0
+     - 40,792
+     - ``012_release.rst``
+   * - 25
+     - 15cfb03
+     - release run of the base revision from a clean clone beside the lock
+     - +82.6
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0
+     - 40,785
+     - ``012_release.rst``
+   * - 26
+     - 15cfb03
+     - release run of the ECO revision beside run 25
+     - +66.8
+     - 0
+     - +18.8 (FF)
+     - 0
+     - 0
+     - 40,792
+     - ``012_release.rst``
