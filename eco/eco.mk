@@ -50,7 +50,7 @@ ECO_EQUIVALENCE = rm -rf $(E)/synth_hints && cp -L $(ECO_BASE)/synth.v $(E)/synt
 	cp -rL $(ECO_BASE)/synth_hints $(E)/synth_hints && \
 	$(EQUIVALENCE_RUN) $(E) $(DESIGN_TOP) $(E)/routed.v $(RTL_FILES)
 
-$(E)/equivalence.stamp: $(E)/routed.v $(ECO_BASE)/synth.v $(RTL_FILES) FORCE
+$(E)/equivalence.stamp: $(E)/routed.v $(ECO_BASE)/synth.v $(RTL_FILES) tools/equivalence.sh scripts/drop_spares.py FORCE
 	$(call content_stamp,$(ECO_EQUIVALENCE))
 
 $(E)/equivalence.pass: $(E)/equivalence.stamp

@@ -6,8 +6,9 @@ set eco_port_pattern sao_*
 
 # The decoder's 455 ps reaches clock gates of the input stage, whose clock comes about 150 ps ahead
 # of the registers' mean, and sign-off read those paths about 4 ps worse than the repair did. The
-# ECO's own repair therefore aims further than the base's.
-set eco_setup_margin 75
+# ECO's own repair therefore aims further than the base's, but stays under the base's worst path
+# (74 ps at SS), since every path under the aim would be repaired, ports or not.
+set eco_setup_margin 70
 
 # Sign-off read slews on the long port nets over the limit where the router's own extraction had
 # them under it, so limits are repaired with a margin in percent.

@@ -109,7 +109,19 @@ dict for {chain flops} $chains {
     puts $order "$chain [$flop getName]"
     incr link
   }
+  # setup repair can remove the chain's own output buffer, and then the buffer that drives the port
+  # takes its place
   set buffer [$block findInst scan_out_buffer_$chain]
+  if {$buffer eq "NULL"} {
+    foreach iterm [[[$block findBTerm scan_out\[$chain\]] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+  }
+  if {$buffer eq "NULL"} {
+    error "no buffer drives scan_out\[$chain\]"
+  }
   [$buffer findITerm A] connect $previous
   set last [[lindex $flops end] getBBox]
   $buffer setLocation [$last xMin] [$last yMin]
@@ -124,15 +136,11 @@ estimate_parasitics -placement
 
 read_tree_constraints $sdc_func
 
-# timing repair after the tree
-unset_dont_use $hold_cells
-estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-
 # The arbiter's grant selects the address and enable of every transpose bank, so a hold cell
 # between the select and a macro pin would lie on the arbiter path. The nets from each select to
-# its macro pins, through any buffers and inverters, are kept as they are, and hold repair then
-# delays the short paths ahead of the select.
+# its macro pins, through any buffers, inverters and delay cells, are kept as they are before any
+# repair after the tree, since setup repair mends hold as it goes, and hold repair then delays the
+# short paths ahead of the select.
 set transpose_control_nets 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || ![regexp {^u_transpose} [$inst getName]]} continue
@@ -148,13 +156,28 @@ foreach inst [$block getInsts] {
           set driver [$pin getInst]
         }
       }
-      if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} break
+      if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
       set net [[$driver findITerm A] getNet]
     }
   }
 }
 puts "transpose control nets kept: $transpose_control_nets"
+
+# timing repair after the tree
+unset_dont_use $hold_cells
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# spare flops are kept from every later repair once the tree and the chains are final
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "spare flops kept: $spare_flops"
 detailed_placement
 check_placement -verbose
 check_macros

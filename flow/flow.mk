@@ -7,7 +7,7 @@ LAYOUT_PICTURE ?= doc/layout.png
 
 R := $(DESIGN_RESULTS)
 FLOW_COMMON = flow/settings.tcl flow/checks.tcl flow/libraries.tcl constraints/func.sdc
-LAYOUT_STAGES = floorplan power_grid taps scan_swap global_place detail_place cts global_route detail_route
+LAYOUT_STAGES = floorplan power_grid taps scan_swap spares global_place detail_place cts global_route detail_route
 SRAM_MASTERS = fakeram_256x128 fakeram7_256x32 fakeram_256x64
 CELL_VTS = R L SL
 
@@ -23,7 +23,7 @@ timed = @mkdir -p $(R)/logs $(R)/reports && start=$$(date +%s) && \
 layout_stage = RESULTS_DIR=$(R) REPORTS_DIR=$(R)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
 	FLOW_THREADS=$(FLOW_THREADS) $(LAYOUT_HOOKS) $(LAYOUT_RUN) flow/$(1).tcl
 
-.PHONY: synth synth_units floorplan power_grid taps scan_swap global_place detail_place placed equivalence \
+.PHONY: synth synth_units floorplan power_grid taps scan_swap spares global_place detail_place placed equivalence \
 	early_signoff check_floorplan layout_picture ci_flow cts global_route detail_route routed gds layout FORCE
 
 synth: $(R)/synth.v
@@ -56,7 +56,10 @@ $(R)/taps.stamp: $(R)/power_grid.odb flow/taps.tcl $(FLOW_COMMON) FORCE
 $(R)/scan_swap.stamp: $(R)/taps.odb flow/scan_swap.tcl $(FLOW_COMMON) FORCE
 	$(call content_stamp,$(call layout_stage,scan_swap))
 
-$(R)/global_place.stamp: $(R)/scan_swap.odb flow/global_place.tcl $(FLOW_COMMON) FORCE
+$(R)/spares.stamp: $(R)/scan_swap.odb flow/spares.tcl $(FLOW_COMMON) FORCE
+	$(call content_stamp,$(call layout_stage,spares))
+
+$(R)/global_place.stamp: $(R)/spares.odb flow/global_place.tcl $(FLOW_COMMON) FORCE
 	$(call content_stamp,$(call layout_stage,global_place))
 
 $(R)/detail_place.stamp: $(R)/global_place.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE
@@ -97,7 +100,7 @@ gds: $(R)/final.gds
 layout: $(R)/final.def $(R)/final.gds
 
 # equivalence of the placed netlist with the RTL, scan held off
-$(R)/equivalence.stamp: $(R)/placed.v $(RTL_FILES) FORCE
+$(R)/equivalence.stamp: $(R)/placed.v $(RTL_FILES) tools/equivalence.sh scripts/drop_spares.py FORCE
 	$(call content_stamp,$(EQUIVALENCE_RUN))
 
 $(R)/equivalence.pass: $(R)/equivalence.stamp

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/checks.tcl
 set read_layout_views 0
 source flow/libraries.tcl
-read_db $results_dir/scan_swap.odb
+read_db $results_dir/spares.odb
 read_constraints $sdc_func
 source $platform_dir/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* DHL* DLL* ICG*}

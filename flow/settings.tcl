@@ -67,6 +67,31 @@ set scan_chains 16
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_out_buffer BUFx2_ASAP7_75t_R
 
+# spares
+# One group every 28.08 um (104 rows) keeps each cell within reach of a spare of every type, as the
+# specification's floorplan section derives, and tiles where the fix-prone units hold at least half
+# of the registers get a second group. A tile whose cells cover under 2% of it gets none.
+set spare_pitch 28.08
+set spare_min_cell_share 0.02
+set spare_dense_units {u_hfilter/* u_vfilter/* u_line_store/u_pack* u_transpose/u_write_queue* u_transpose/u_bank_arbiter* u_regs/*}
+set spare_dense_unit_share 0.5
+set spare_core_cells {
+  sdf SDFHx1_ASAP7_75t_R 1
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2 NOR2x1_ASAP7_75t_L 2
+  inv INVx2_ASAP7_75t_L 2
+  buf BUFx4f_ASAP7_75t_L 1
+  aoi21 AOI21x1_ASAP7_75t_L 1
+  oai21 OAI21x1_ASAP7_75t_L 1
+  ao22 AO22x1_ASAP7_75t_L 1
+  xor2 XOR2x1_ASAP7_75t_L 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_axi_gate u_axi_clock_gate/u_icg
+set spare_axi_flop SDFHx1_ASAP7_75t_R
+set spare_axi_flops 2
+set spare_axi_groups 4
+
 # placement
 set place_density 0.60
 set max_fanout 24
