@@ -55,7 +55,7 @@ proc check_macros {} {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
       error "macro $name is not fixed"
     }
-    if {[$inst getOrient] ni {R0 MY}} {
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
       error "macro $name is turned to [$inst getOrient]"
     }
     set box [$inst getBBox]

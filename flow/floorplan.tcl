@@ -96,24 +96,59 @@ lassign [master_size [lindex $transpose_lower 0]] lower_width lower_height
 lassign [master_size [lindex $line_slots 0]] slot_width slot_height
 lassign [master_size [lindex $line_overflow 0]] overflow_width overflow_height
 
+# a macro flipped north to south has its pins mirrored about its middle, and on the macro grid
+# they then fall half an M4 track off. It is moved down by whole rows until every pin is on a track.
+proc flipped_y {name} {
+  set block [ord::get_db_block]
+  set master [[$block findInst $name] getMaster]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set height [$master getHeight]
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [$box getTechLayer] [expr {[$box yMin] + [$box yMax]}]
+      }
+    }
+  }
+  set y [expr {[$core yMin] + $row_height * (([$core yMax] - $height - [$core yMin]) / $row_height)}]
+  for {set step 0} {$step < $::macro_grid_rows} {incr step} {
+    set off_track 0
+    foreach {layer doubled_centre} $shapes {
+      lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count pitch
+      if {(2 * ($y + $height - $origin) - $doubled_centre) % (2 * $pitch)} {
+        incr off_track
+      }
+    }
+    if {!$off_track} {
+      return [expr {$y / double([$block getDbUnitsPerMicron])}]
+    }
+    set y [expr {$y - $row_height}]
+  }
+  error "no row under the north edge puts the pins of $name, flipped, on their tracks"
+}
+
 set macro_places {}
 
 # transpose banks along the north edge, centred. Each bank pair faces its own pin channel, the
 # west pairs with the upper-bits macro outside and the east pairs mirrored, so that all four
-# channels open south onto the arbiter and read select below the row.
+# channels open south onto the arbiter and read select below the row. Every macro is flipped
+# north to south, which brings its address, enable and clock pins to its south end.
 set pair_width [expr {$upper_width + $transpose_channel + $lower_width}]
 set x [snap [expr {$core_lx + ($core_width - 4 * $pair_width - 3 * $macro_spacing) / 2}] $core_lx $site_width]
+set upper_y [flipped_y [lindex $transpose_upper 0]]
+set lower_y [flipped_y [lindex $transpose_lower 0]]
 for {set bank 0} {$bank < 4} {incr bank} {
   set upper [lindex $transpose_upper $bank]
   set lower [lindex $transpose_lower $bank]
-  set upper_y [snap [expr {$core_uy - $upper_height}] $core_ly $macro_step]
-  set lower_y [snap [expr {$core_uy - $lower_height}] $core_ly $macro_step]
   set channel_x [snap_up [expr {$x + ($bank < 2 ? $upper_width : $lower_width)}] $core_lx $site_width]
   set far_x [snap_up [expr {$channel_x + $transpose_channel}] $core_lx $site_width]
   if {$bank < 2} {
-    lappend macro_places $upper $x $upper_y MY $lower $far_x $lower_y R0
+    lappend macro_places $upper $x $upper_y R180 $lower $far_x $lower_y MX
   } else {
-    lappend macro_places $lower $x $lower_y MY $upper $far_x $upper_y R0
+    lappend macro_places $lower $x $lower_y R180 $upper $far_x $upper_y MX
   }
   set x [snap_up [expr {$far_x + ($bank < 2 ? $lower_width : $upper_width) + $macro_spacing}] $core_lx $site_width]
 }

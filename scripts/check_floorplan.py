@@ -23,6 +23,11 @@ PIN_SIDES = [
     ("rst_n", "south"),
 ]
 FLOPPED_PREFIXES = ("SDF", "DFF")
+MACRO_MASTERS = ("fakeram_256x128", "fakeram7_256x32", "fakeram_256x64")
+TECH_LEF = "asap7_tech_1x_201209.lef"
+# the macros' pins lie on the west edge of their LEF, and each orientation keeps them there or
+# mirrors them east
+PIN_EDGE = {"N": "west", "FS": "west", "FN": "east", "S": "east"}
 
 
 class CheckError(Exception):
@@ -78,7 +83,7 @@ def read_report(path):
 def read_lef_sizes(lef_dir):
     sizes = {}
     files = glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_*.lef")) + \
-        [os.path.join(lef_dir, name + ".lef") for name in ("fakeram_256x128", "fakeram7_256x32", "fakeram_256x64")]
+        [os.path.join(lef_dir, name + ".lef") for name in MACRO_MASTERS]
     for path in files:
         if not os.path.isfile(path):
             raise CheckError(f"no LEF {path}")
@@ -93,10 +98,62 @@ def read_lef_sizes(lef_dir):
     return sizes
 
 
+def read_layer_directions(lef_dir):
+    path = os.path.join(lef_dir, TECH_LEF)
+    if not os.path.isfile(path):
+        raise CheckError(f"no LEF {path}")
+    directions = {}
+    layer = None
+    for line in open(path):
+        fields = line.split()
+        if len(fields) == 2 and fields[0] == "LAYER" and layer is None:
+            layer = fields[1]
+        elif layer and fields[:1] == ["DIRECTION"]:
+            directions[layer] = fields[1].rstrip(";")
+        elif layer and fields == ["END", layer]:
+            layer = None
+    if not directions:
+        raise CheckError(f"{path}: no routing layer directions")
+    return directions
+
+
+def read_macro_pins(lef_dir):
+    """{master: [(pin, layer, x1, y1, x2, y2)]} of the signal pin shapes, in microns."""
+    shapes = {}
+    for master in MACRO_MASTERS:
+        path = os.path.join(lef_dir, master + ".lef")
+        if not os.path.isfile(path):
+            raise CheckError(f"no LEF {path}")
+        pin = None
+        signal = True
+        layer = None
+        found = []
+        for line in open(path):
+            fields = line.replace(";", " ").split()
+            if not fields:
+                continue
+            if fields[0] == "PIN":
+                pin, signal, layer = fields[1], True, None
+            elif pin and fields[0] == "USE":
+                signal = fields[1] not in ("POWER", "GROUND")
+            elif pin and fields[0] == "LAYER":
+                layer = fields[1]
+            elif pin and signal and fields[0] == "RECT":
+                if layer is None or len(fields) != 5:
+                    raise CheckError(f"{path}: cannot read a shape of pin {pin}")
+                found.append((pin, layer, *(float(value) for value in fields[1:])))
+            elif pin and fields == ["END", pin]:
+                pin = None
+        if not found:
+            raise CheckError(f"{path}: no signal pin shapes")
+        shapes[master] = found
+    return shapes
+
+
 def read_def(path):
     if not os.path.isfile(path):
         raise CheckError(f"no DEF {path}")
-    design = {"components": {}, "pins": {}, "nets": {}, "blockages": []}
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "tracks": {}}
     section = None
     statement = ""
     for number_, line in enumerate(open(path), 1):
@@ -109,6 +166,12 @@ def read_def(path):
                 if len(values) != 4:
                     raise CheckError(f"{path}:{number_}: cannot read the die area")
                 design["die"] = values
+            elif stripped.startswith("TRACKS"):
+                match = re.match(r"TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+) ;", stripped)
+                if not match:
+                    raise CheckError(f"{path}:{number_}: cannot read the tracks")
+                axis, start, count, step, layer = match.groups()
+                design["tracks"].setdefault((layer, axis), []).append((int(start), int(count), int(step)))
             elif re.match(r"(COMPONENTS|PINS|NETS|BLOCKAGES)\s+\d+\s*;", stripped):
                 section = stripped.split()[0]
             continue
@@ -143,12 +206,48 @@ def read_def(path):
             match = re.search(r"PLACEMENT .*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
             if match:
                 design["blockages"].append(tuple(int(value) for value in match.groups()))
-    for key in ("dbu", "die"):
-        if key not in design:
+    for key in ("dbu", "die", "tracks"):
+        if not design.get(key):
             raise CheckError(f"{path}: no {key}")
     if not design["components"] or not design["pins"] or not design["nets"]:
         raise CheckError(f"{path}: components, pins or nets are missing")
     return design
+
+
+def on_track(doubled, patterns):
+    """Whether a coordinate, given doubled in database units, lies on a track of the patterns."""
+    for start, count, step in patterns:
+        offset = doubled - 2 * start
+        if offset >= 0 and offset % (2 * step) == 0 and offset // (2 * step) < count:
+            return True
+    return False
+
+
+def pins_off_track(design, component, size, shapes, directions):
+    """Pins of a placed macro whose shapes are not centred on a track of their layer."""
+    dbu = design["dbu"]
+    master, status, x, y, orient = component
+    width, height = (round(value * dbu) for value in size)
+    off = []
+    for pin, layer, x1, y1, x2, y2 in shapes:
+        doubled_x = round((x1 + x2) * dbu)
+        doubled_y = round((y1 + y2) * dbu)
+        if orient in ("FN", "S"):
+            doubled_x = 2 * width - doubled_x
+        if orient in ("FS", "S"):
+            doubled_y = 2 * height - doubled_y
+        if directions.get(layer) == "HORIZONTAL":
+            axis, doubled = "Y", 2 * y + doubled_y
+        elif directions.get(layer) == "VERTICAL":
+            axis, doubled = "X", 2 * x + doubled_x
+        else:
+            raise CheckError(f"{master} pin {pin} is on {layer}, which has no routing direction")
+        patterns = design["tracks"].get((layer, axis))
+        if not patterns:
+            raise CheckError(f"the DEF has no {axis} tracks on {layer}")
+        if not on_track(doubled, patterns):
+            off.append(pin)
+    return off
 
 
 def overlap(a, b):
@@ -161,6 +260,8 @@ def check(results, settings_path, lef_dir):
     report, keepouts = read_report(os.path.join(results, "reports", "floorplan.rpt"))
     design = read_def(os.path.join(results, "placed.def"))
     sizes = read_lef_sizes(lef_dir)
+    directions = read_layer_directions(lef_dir)
+    macro_pins = read_macro_pins(lef_dir)
     dbu = design["dbu"]
 
     # outline and utilization
@@ -214,8 +315,12 @@ def check(results, settings_path, lef_dir):
     for name, (master, status, orient, box) in macros.items():
         if status not in ("FIXED", "FIRM"):
             faults.append(f"macro {name} is {status}")
-        if orient not in ("N", "FN"):
+        if orient not in PIN_EDGE:
             faults.append(f"macro {name} is turned to {orient}")
+        else:
+            off = pins_off_track(design, design["components"][name], sizes[master], macro_pins[master], directions)
+            if off:
+                faults.append(f"macro {name} has {len(off)} pins off their tracks, such as {off[0]}")
         for offset, step in ((box[0] - core[0], site_width), (box[1] - core[1], row_height)):
             if abs(offset / step - round(offset / step)) > 1e-3:
                 faults.append(f"macro {name} is off the placement grid")
@@ -244,16 +349,17 @@ def check(results, settings_path, lef_dir):
         if box[0] >= transpose_east - 1e-6 and core[3] - box[3] < 20.0:
             faults.append(f"macro {name} stands on the north edge east of the transpose row")
 
-    # each macro's pins (its west edge, east once mirrored) face a channel
+    # each macro's pins face a channel
     for name, (master, status, orient, box) in macros.items():
-        edge = box[0] if orient == "N" else box[2]
-        if abs(edge - (core[0] if orient == "N" else core[2])) < 1e-6:
+        west = PIN_EDGE.get(orient) == "west"
+        edge = box[0] if west else box[2]
+        if abs(edge - (core[0] if west else core[2])) < 1e-6:
             faults.append(f"macro {name} has its pins against the core edge")
             continue
         for other, (_, _, _, other_box) in macros.items():
             if other == name or other_box[1] >= box[3] or box[1] >= other_box[3]:
                 continue
-            gap = edge - other_box[2] if orient == "N" else other_box[0] - edge
+            gap = edge - other_box[2] if west else other_box[0] - edge
             if -1e-6 < gap < min_pin_channel:
                 faults.append(f"the pins of {name} face {other} across {gap:.2f} um")
 
