@@ -24,7 +24,8 @@ check_views:
 	  set -- $$revision; \
 	  if [ -d $(VIEWS_DIR)/$$1 ] || [ -f $$2/final.def ]; then \
 	    checked=$$((checked + 1)); \
-	    python3 scripts/check_views.py --views $(VIEWS_DIR)/$$1 --results $$2 || status=1; \
+	    python3 scripts/check_views.py --views $(VIEWS_DIR)/$$1 --results $$2 --shift-out $(VIEWS_DIR)/work/$$1/scan \
+	      || status=1; \
 	  fi; \
 	done; \
 	if [ $$checked -eq 0 ]; then echo "check_views: no revision is built"; status=1; fi; \
@@ -65,7 +66,7 @@ W := $(VIEWS_DIR)/work/$(VIEW_NAME)
 VIEW_DB := $(VIEW_RESULTS)/$(VIEWS_DATABASE)
 VIEW_COMMON = flow/views.tcl flow/settings.tcl flow/checks.tcl flow/libraries.tcl
 VIEW_COPIES = $(V)/$(DESIGN_TOP).gds $(V)/$(DESIGN_TOP).v $(V)/$(DESIGN_TOP)_power.v
-VIEW_FILES = $(VIEW_COPIES) $(V)/$(DESIGN_TOP).lef $(V)/pin_order.txt \
+VIEW_FILES = $(VIEW_COPIES) $(V)/$(DESIGN_TOP).lef $(V)/pin_order.txt $(V)/$(DESIGN_TOP)_scan.txt \
 	$(foreach corner,$(VIEW_CORNERS),$(V)/$(DESIGN_TOP)_$(corner).lib) \
 	$(foreach corner,$(VIEW_SPEF_CORNERS),$(V)/$(DESIGN_TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(V)/$(DESIGN_TOP)_$(mode).sdc)
@@ -115,6 +116,15 @@ $(W)/pins.stamp: $(VIEW_RESULTS)/final.def flow/views_pins.tcl FORCE
 $(V)/pin_order.txt: $(W)/pins.stamp
 	@mkdir -p $(@D)
 	$(call view_timed,pins,tclsh flow/views_pins.tcl $(VIEW_RESULTS)/final.def $@)
+
+# scan chains traced in the routed DEF, with the shift period of the mode's constraints
+$(W)/scan.stamp: $(VIEW_RESULTS)/final.def $(W)/shift_source.sdc scripts/scan_chain_view.py FORCE
+	$(call content_stamp,scan_chain_view $(VIEW_NAME))
+
+$(V)/$(DESIGN_TOP)_scan.txt: $(W)/scan.stamp
+	@mkdir -p $(@D)
+	$(call view_timed,scan,python3 scripts/scan_chain_view.py --def $(VIEW_RESULTS)/final.def --revision $(VIEW_NAME) \
+		--sdc $(W)/shift_source.sdc --out $@)
 
 # Constraints are copied at every call with the files that they source written inline, and a copy
 # is rewritten only when its text changes. The timing model's copy has no driving cells. Both

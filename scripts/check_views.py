@@ -4,7 +4,10 @@
 import argparse
 import os
 import re
+import subprocess
 import sys
+
+from scan_chain_view import CHAINS, SPARE_PREFIX, TraceError, check_clock, check_scan_enable, read_verilog, trace_chains
 
 TOP = "saddleback"
 MODEL_CORNERS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}
@@ -13,6 +16,7 @@ MODES = ["func", "shift"]
 SIGNAL_LAYERS = [f"M{level}" for level in range(1, 8)]
 SUPPLY_LAYER = "M9"
 SHOWN = 5
+SCAN_HEADER = ["design", "revision", "chains", "scan_flops", "spare_flops", "scan_enable", "clock", "shift_period_ns"]
 # commands and file names that an SDC view must not hold
 FILE_COMMANDS = {"source", "read_sdc", "include", "open", "exec", "load", "package", "glob",
                  "read_liberty", "read_verilog", "read_lef", "read_def", "read_db", "read_spef"}
@@ -24,7 +28,7 @@ class CheckError(Exception):
 
 
 def view_files(views):
-    names = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}_power.v", "pin_order.txt"]
+    names = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}_power.v", "pin_order.txt", f"{TOP}_scan.txt"]
     names += [f"{TOP}_{corner}.lib" for corner in MODEL_CORNERS]
     names += [f"{TOP}_{corner}.spef" for corner in SPEF_CORNERS]
     names += [f"{TOP}_{mode}.sdc" for mode in MODES]
@@ -251,6 +255,133 @@ def outside_references(path, views):
     return found
 
 
+def read_scan_view(path):
+    """Header fields and chains of a scan-chain view."""
+    header = {}
+    chains = []
+
+    def integer(value, where):
+        if not re.fullmatch(r"\d+", value):
+            raise CheckError(f"{where}: '{value}' is not a number")
+        return int(value)
+
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            where = f"{path}:{number}"
+            if number <= len(SCAN_HEADER):
+                if len(fields) < 2 or fields[0] != SCAN_HEADER[number - 1]:
+                    raise CheckError(f"{where}: cannot read '{line.strip()}' as the {SCAN_HEADER[number - 1]}")
+                header[fields[0]] = fields[1:]
+            elif len(fields) == 6 and fields[0] == "chain":
+                chains.append({"index": integer(fields[1], where), "scan_in": fields[2], "scan_out": fields[3],
+                               "length": integer(fields[4], where), "out_parity": integer(fields[5], where),
+                               "flops": []})
+            elif len(fields) == 6 and fields[0] == "flop" and chains and fields[5] in ("yes", "no"):
+                chains[-1]["flops"].append((integer(fields[1], where), integer(fields[2], where), fields[3],
+                                            integer(fields[4], where), fields[5] == "yes"))
+            else:
+                raise CheckError(f"{where}: cannot read '{line.strip()[:80]}'")
+    if len(header) != len(SCAN_HEADER):
+        raise CheckError(f"{path}: the header is cut short")
+    return header, chains
+
+
+def check_scan_view(faults, views, period):
+    """The scan view against its own header and against the chains traced in the delivered netlist."""
+    name = f"{TOP}_scan.txt"
+    header, chains = read_scan_view(os.path.join(views, name))
+    total = sum(len(chain["flops"]) for chain in chains)
+    spares = sum(flop[4] for chain in chains for flop in chain["flops"])
+    wanted = {"design": [TOP], "revision": [os.path.basename(os.path.normpath(views))], "chains": [str(CHAINS)],
+              "scan_flops": [str(total)], "spare_flops": [str(spares)], "scan_enable": ["scan_en", "1"],
+              "clock": ["clk", "rising"]}
+    for key, value in wanted.items():
+        if header[key] != value:
+            faults.append(f"{name}: {key} is '{' '.join(header[key])}', not '{' '.join(value)}'")
+    listed_period = header["shift_period_ns"]
+    if period is None:
+        faults.append(f"{TOP}_shift.sdc does not create exactly one clock on clk")
+    elif len(listed_period) != 1 or not re.fullmatch(r"\d+(\.\d*)?", listed_period[0]) \
+            or abs(float(listed_period[0]) - period) > 1e-6:
+        faults.append(f"{name}: shift period is '{' '.join(listed_period)}' ns, {TOP}_shift.sdc gives {period:g} ns")
+    if [chain["index"] for chain in chains] != list(range(CHAINS)):
+        faults.append(f"{name}: lists chains {[chain['index'] for chain in chains]}, not 0 to {CHAINS - 1}")
+        return chains
+    for index, chain in enumerate(chains):
+        if (chain["scan_in"], chain["scan_out"]) != (f"scan_in[{index}]", f"scan_out[{index}]"):
+            faults.append(f"{name}: chain {index} runs from {chain['scan_in']} to {chain['scan_out']}")
+        if chain["length"] != len(chain["flops"]):
+            faults.append(f"{name}: chain {index} gives length {chain['length']} and lists {len(chain['flops'])} flops")
+        if chain["out_parity"] not in (0, 1):
+            faults.append(f"{name}: chain {index} has parity {chain['out_parity']} to its scan output")
+        for position, (listed_chain, listed_position, flop, parity, spare) in enumerate(chain["flops"]):
+            if (listed_chain, listed_position) != (index, position) or parity not in (0, 1) \
+                    or spare != flop.startswith(SPARE_PREFIX):
+                faults.append(f"{name}: flop {position} of chain {index} ({flop}) is listed as chain {listed_chain}, "
+                              f"position {listed_position}, parity {parity}, spare {spare}")
+                break
+
+    # the same chains traced in the delivered netlist
+    try:
+        netlist = read_verilog(os.path.join(views, f"{TOP}.v"))
+        traced = trace_chains(netlist)
+        check_scan_enable(netlist)
+        check_clock(netlist)
+    except TraceError as error:
+        faults.append(f"{TOP}.v: {error}")
+        return chains
+    for index, (chain, (_, _, flops, out_parity)) in enumerate(zip(chains, traced)):
+        listed = [(flop[2], flop[3]) for flop in chain["flops"]]
+        if len(listed) != len(flops):
+            faults.append(f"{name}: chain {index} lists {len(listed)} flops, the netlist has {len(flops)}")
+        differing = [position for position, (left, right) in enumerate(zip(listed, flops)) if left != right]
+        if differing:
+            position = differing[0]
+            faults.append(f"{name}: chain {index} differs from the netlist at {len(differing)} positions, first "
+                          f"{position}: {listed[position][0]} with parity {listed[position][1]} in the view, "
+                          f"{flops[position][0]} with parity {flops[position][1]} in the netlist")
+        if chain["out_parity"] != out_parity:
+            faults.append(f"{name}: chain {index} has parity {chain['out_parity']} to its scan output, "
+                          f"the netlist {out_parity}")
+    return chains
+
+
+def shift_chains(chains, views, out_dir):
+    """Shift simulation of the delivered netlist with the chain order of the scan view."""
+    faults = []
+    os.makedirs(out_dir, exist_ok=True)
+    chains_path = os.path.join(out_dir, "chains.txt")
+    with open(chains_path, "w") as handle:
+        for chain in chains:
+            handle.writelines(f"{chain['index']} {flop[2]}\n" for flop in chain["flops"])
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "scan_shift_sim.py")
+    command = [sys.executable, script, "--netlist", os.path.abspath(os.path.join(views, f"{TOP}.v")),
+               "--chains", os.path.abspath(chains_path),
+               "--sdc", os.path.abspath(os.path.join(views, f"{TOP}_shift.sdc")), "--out", os.path.abspath(out_dir)]
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    log_path = os.path.join(out_dir, "shift.log")
+    with open(log_path, "w") as handle:
+        handle.write(result.stdout)
+    lines = result.stdout.splitlines()
+    shifted = {}
+    for line in lines:
+        match = re.match(r"chain\s+(\d+):\s+(\d+) flops, (inverting|non-inverting)\s.*: pass$", line)
+        if match:
+            shifted[int(match.group(1))] = (int(match.group(2)), int(match.group(3) == "inverting"))
+    if result.returncode != 0 or sorted(shifted) != list(range(CHAINS)):
+        faults.append(f"scan shift through {TOP}.v in the view's chain order: FAIL, see {log_path}")
+        faults += [f"  {line}" for line in lines if "FAIL" in line][:SHOWN]
+        return faults, lines
+    for chain in chains:
+        parity = (chain["flops"][-1][3] + chain["out_parity"]) % 2 if chain["flops"] else None
+        length, shifted_parity = shifted[chain["index"]]
+        if (length, shifted_parity) != (len(chain["flops"]), parity):
+            faults.append(f"{TOP}_scan.txt: chain {chain['index']} has {len(chain['flops'])} flops and parity {parity} "
+                          f"from scan input to scan output, the shift {length} flops and parity {shifted_parity}")
+    return faults, lines
+
+
 def compare(faults, what, found, wanted):
     """Record the first differences between two {name: value} maps."""
     missing = sorted(set(wanted) - set(found))
@@ -263,7 +394,7 @@ def compare(faults, what, found, wanted):
         faults.append(f"{what}: {name} is {found[name]}, the DEF has {wanted[name]}")
 
 
-def check(views, results):
+def check(views, results, shift_out=None):
     faults = []
     files = view_files(views)
     for name, path in files.items():
@@ -320,6 +451,12 @@ def check(views, results):
                 clocks.update(match.group(1).split())
     if not clocks:
         faults.append(f"{TOP}_func.sdc creates no clock on a port")
+    with open(files[f"{TOP}_shift.sdc"]) as handle:
+        shift_text = handle.read()
+    periods = re.findall(r"^\s*create_clock\b.*-period\s+([\d.]+).*\[get_ports\s+\{?clk\}?\]", shift_text, re.M)
+    period = float(periods[0]) / 1000.0 if len(periods) == 1 else None
+    if not re.search(r"^\s*set_case_analysis\s+1\s+\[get_ports\s+\{?scan_en\}?\]", shift_text, re.M):
+        faults.append(f"{TOP}_shift.sdc does not hold scan_en at 1")
     for corner in SPEF_CORNERS:
         with open(files[f"{TOP}_{corner}.spef"]) as handle:
             header = handle.read(4096)
@@ -389,6 +526,16 @@ def check(views, results):
         along = [-pin[2] if edge in ("west", "east") else pin[1] for pin in pins]
         if along != sorted(along):
             faults.append(f"pin_order.txt: the {edge} edge is not listed in order along the edge")
+
+    # scan chains
+    chains = check_scan_view(faults, views, period)
+    if shift_out:
+        if faults:
+            faults.append("scan shift not run, because the views fail")
+        else:
+            shift_faults, lines = shift_chains(chains, views, shift_out)
+            faults += shift_faults
+            print("\n".join(line for line in lines if line.startswith(("scan shift:", "scan_shift_sim:"))))
     return faults
 
 
@@ -396,9 +543,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder of one revision's views")
     parser.add_argument("--results", required=True, help="folder of that revision's routed layout")
+    parser.add_argument("--shift-out", help="work folder of a scan shift simulation through the views' netlist, "
+                                            "in the chain order of the scan view")
     args = parser.parse_args()
     try:
-        faults = check(args.views, args.results)
+        faults = check(args.views, args.results, args.shift_out)
     except (CheckError, OSError, ValueError) as error:
         print(f"views {args.views}: FAIL: {error}")
         return 1
