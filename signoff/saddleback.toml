@@ -156,7 +156,8 @@ command = "python3 scripts/check_views.py --views build/views/saddleback --resul
 says = "saddleback.lef: 1 ports missing, first sao_valid"
 needs = ["build/saddleback/final.def", "build/views/saddleback/saddleback.gds", "build/views/saddleback/saddleback.lef",
          "build/views/saddleback/saddleback.v", "build/views/saddleback/saddleback_power.v",
-         "build/views/saddleback/pin_order.txt", "build/views/saddleback/saddleback_SS.lib",
+         "build/views/saddleback/pin_order.txt", "build/views/saddleback/saddleback_scan.txt",
+         "build/views/saddleback/saddleback_SS.lib",
          "build/views/saddleback/saddleback_TT.lib", "build/views/saddleback/saddleback_FF.lib",
          "build/views/saddleback/saddleback_SS.spef", "build/views/saddleback/saddleback_FF.spef",
          "build/views/saddleback/saddleback_func.sdc", "build/views/saddleback/saddleback_shift.sdc"]
@@ -168,3 +169,24 @@ command = "make views_timing VIEWS_TIMING_NAMES=saddleback"
 says = "unconstrained endpoints"
 needs = ["build/views/saddleback/saddleback.v", "build/views/saddleback/saddleback_SS.spef",
          "build/views/saddleback/saddleback_FF.spef", "build/views/saddleback/saddleback_func.sdc"]
+
+[[fault]]
+name = "scan_view_flops_swapped"
+build = "python3 tests/faults/swap_scan_flops.py build/views/saddleback/saddleback_scan.txt 3 10"
+command = "python3 scripts/check_views.py --views build/views/saddleback --results build/saddleback"
+says = "saddleback_scan.txt: chain 3 differs from the netlist"
+needs = ["build/saddleback/final.def", "build/views/saddleback/saddleback.gds", "build/views/saddleback/saddleback.lef",
+         "build/views/saddleback/saddleback.v", "build/views/saddleback/saddleback_power.v",
+         "build/views/saddleback/pin_order.txt", "build/views/saddleback/saddleback_scan.txt",
+         "build/views/saddleback/saddleback_SS.lib", "build/views/saddleback/saddleback_TT.lib",
+         "build/views/saddleback/saddleback_FF.lib", "build/views/saddleback/saddleback_SS.spef",
+         "build/views/saddleback/saddleback_FF.spef", "build/views/saddleback/saddleback_func.sdc",
+         "build/views/saddleback/saddleback_shift.sdc"]
+
+[[fault]]
+name = "spare_input_used"
+build = "python3 tests/faults/use_spare.py build/saddleback/final.def build/saddleback/final.v 'spare_g*_nand2_*' A dec_valid"
+command = "python3 scripts/check_spares.py --results build/saddleback"
+says = "not its group's tie"
+needs = ["build/saddleback/final.def", "build/saddleback/final.v", "build/saddleback/spares.txt",
+         "build/saddleback/scan_chains_cts.txt"]

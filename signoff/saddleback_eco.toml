@@ -162,3 +162,11 @@ build = "python3 tests/faults/move_component.py build/saddleback_eco/final.def '
 command = "python3 scripts/compare_macros.py build/saddleback/final.def build/saddleback_eco/final.def --lef $FLOW_HOME/platforms/asap7/lef/fakeram*.lef --count 22"
 says = "macros differ from the base"
 needs = ["build/saddleback/final.def", "build/saddleback_eco/final.def"]
+
+[[fault]]
+name = "spare_moved_by_eco"
+build = "python3 tests/faults/move_component.py build/saddleback_eco/final.def spare_ --prefix --dx 0.54"
+command = "python3 scripts/check_spares.py --results build/saddleback --eco build/saddleback_eco"
+says = "differs from the base"
+needs = ["build/saddleback/final.def", "build/saddleback/final.v", "build/saddleback/spares.txt",
+         "build/saddleback/scan_chains_cts.txt", "build/saddleback_eco/final.def", "build/saddleback_eco/final.v"]
