@@ -75,22 +75,12 @@ set spare_pitch 28.08
 set spare_min_cell_share 0.02
 set spare_dense_units {u_hfilter/* u_vfilter/* u_line_store/u_pack* u_transpose/u_write_queue* u_transpose/u_bank_arbiter* u_regs/*}
 set spare_dense_unit_share 0.5
-set spare_core_cells {
-  sdf SDFHx1_ASAP7_75t_R 1
-  nand2 NAND2x1_ASAP7_75t_L 2
-  nor2 NOR2x1_ASAP7_75t_L 2
-  inv INVx2_ASAP7_75t_L 2
-  buf BUFx4f_ASAP7_75t_L 1
-  aoi21 AOI21x1_ASAP7_75t_L 1
-  oai21 OAI21x1_ASAP7_75t_L 1
-  ao22 AO22x1_ASAP7_75t_L 1
-  xor2 XOR2x1_ASAP7_75t_L 1
-}
+set spare_core_cells {sdf SDFHx1_ASAP7_75t_R 1 nand2 NAND2x1_ASAP7_75t_L 2 nor2 NOR2x1_ASAP7_75t_L 2 inv INVx2_ASAP7_75t_L 2 buf BUFx4f_ASAP7_75t_L 1 aoi21 AOI21x1_ASAP7_75t_L 1 oai21 OAI21x1_ASAP7_75t_L 1 ao22 AO22x1_ASAP7_75t_L 1 xor2 XOR2x1_ASAP7_75t_L 1}
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_axi_gate u_axi_clock_gate/u_icg
 set spare_axi_flop SDFHx1_ASAP7_75t_R
 set spare_axi_flops 2
-set spare_axi_groups 4
+set spare_axi_groups 3
 
 # placement
 set place_density 0.60
