@@ -58,8 +58,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster
 
 # The SRAM clock pins stay on the register tree, which balances them with the registers. The
-# transpose macros have theirs at the north core edge, far from any row, so every leaf buffer
-# that drives a macro is raised to the strongest tree buffer.
+# macros' clock pins face pin channels without rows, away from the leaf buffers, so every leaf
+# buffer that drives a macro is raised to the strongest tree buffer.
 set strong_buffer [[ord::get_db] findMaster $clock_root_buffer]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -16,6 +16,7 @@ UNITS = [
     ("u_regs", "registers", "#c8a000"),
 ]
 OTHER = ("clock tree and top", "#9a9a9a")
+SPARE = ("spare cell (enlarged)", "#000000")
 MACRO = ("SRAM macro", "#e4e4e4", "#303030")
 PORT_UNITS = [("dec_", "u_input"), ("sao_", "u_output"), ("spill_", "u_line_store"),
               ("fill_", "u_line_store"), ("s_axi_", "u_regs")]
@@ -153,6 +154,7 @@ def main():
     pin_layers = {None: layout.layer(23, 0)}
     pin_layers.update({prefix: layout.layer(30 + index, 0) for index, (prefix, _, _) in enumerate(UNITS)})
     text_layer = layout.layer(40, 0)
+    spare_layer = layout.layer(24, 0)
 
     # cells and macros
     for name, (master, x, y, orient) in components.items():
@@ -164,6 +166,8 @@ def main():
         box = db.Box(x, y, x + round(width * dbu), y + round(height * dbu))
         if master in blocks:
             top.shapes(macro_layer).insert(box)
+        elif name.startswith("spare_"):
+            top.shapes(spare_layer).insert(box.enlarged(dbu, dbu))
         else:
             top.shapes(layers.get(labels[name], other_layer)).insert(box)
     lx, ly, ux, uy = die
@@ -198,7 +202,7 @@ def main():
     text_height = round(area.height() * 0.035)
     legend_x = area.right + text_height
     entries = [(layers[prefix], label) for prefix, label, _ in UNITS]
-    entries += [(other_layer, OTHER[0]), (macro_layer, MACRO[0])]
+    entries += [(other_layer, OTHER[0]), (spare_layer, SPARE[0]), (macro_layer, MACRO[0])]
     generator = db.TextGenerator.default_generator()
     scale = text_height * layout.dbu / generator.dheight()
     longest = 0
@@ -229,6 +233,7 @@ def main():
     for prefix, _, colour in UNITS:
         show(pin_layers[prefix], colour)
     show(pin_layers[None], "#000000")
+    show(spare_layer, SPARE[1])
     show(text_layer, "#000000")
     show(die_layer, "#000000", pattern=1)
     show(macro_layer, MACRO[1], MACRO[2])
