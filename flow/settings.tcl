@@ -103,6 +103,11 @@ set hold_margin 20
 # so limits are repaired with a margin in percent.
 set slew_margin 10
 set cap_margin 10
+# The repair on routed wires mends slew only where a limit is broken, so its hold cells may end up
+# just under the Liberty's 320 ps. Sign-off's extraction read 4% more load than the router's on a
+# hold cell's long net to a macro pin (14.1 against 13.6 fF), and 326 ps of slew. The routed and
+# ECO sessions therefore take a design limit 10% under the Liberty's.
+set routed_max_transition 288
 
 # routing
 set global_route_layers M2-M7
