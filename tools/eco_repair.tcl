@@ -4,4 +4,10 @@ repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin -
     -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
     -repair_args [list -skip_pin_swap] -hold_args [list -hold_missed_only] \
     -design_args [list -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin]
+# laypnr: a last round for limits alone, as in the base's routed repair
+set_max_transition $routed_max_transition [current_design]
+repair_routed_timing -rounds 1 -skip_hold -setup_margin $eco_setup_margin -skip_layers \
+    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+    -repair_args [list -skip_pin_swap] \
+    -design_args [list -slew_margin 0 -cap_margin $eco_cap_margin]
 check_wiring
