@@ -154,7 +154,10 @@ fails on any moved, flipped, added or missing macro (``make eco_macros``).
 
 Equivalence proves the routed ECO netlist, taken before fill, equal to the
 synthesized netlist of the base register by register, and that netlist equal
-to the frozen RTL.
+to the frozen RTL. The spare cells, which have no partner in the synthesized
+netlist, are left out of the compared copy as the verification document
+describes. ``scripts/check_spares.py`` holds every spare of the ECO to its
+cell, place, orientation and connections in the base, so the ECO uses none.
 
 
 Running the ECO

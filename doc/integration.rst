@@ -198,6 +198,11 @@ may be a read-only copy.
      - Every signal port with its edge, its index along the edge, its layer
        and the centre of its pin, read from the routed DEF.
      -
+   * - scan chains
+     - ``saddleback_scan.txt``
+     - The 16 scan chains in shift order, traced in the routed DEF, with the
+       inversion from the scan input to each flop and the spare flops marked.
+     - ``shift``
 
 Both revisions deliver the same files, each in its own folder. The table
 gives, for each file, the step that makes it and the checks that were run on
@@ -248,6 +253,12 @@ of each revision with the kit's libraries alone.
      -
      - read from the routed DEF (``flow/views_pins.tcl``)
      - ``check_views``: every port once, placed as in the DEF and in order
+   * - ``saddleback_scan.txt``
+     - ``shift``
+     - traced in the routed DEF (``scripts/scan_chain_view.py``)
+     - ``check_views``: chains, order and parities against the delivered
+       netlist, and a scan shift simulation of that netlist in the view's
+       order
 
 Each timing model is written in a session of its own with only its corner
 loaded, because with several corners loaded every model takes the slow
@@ -295,8 +306,90 @@ equals the DEF's die, the pins of the LEF, the netlists and each Liberty cell
 equal the DEF's ports with their directions, each Liberty has its corner's
 operating conditions and marks the clock pin, the clock to output falls from
 SS to TT to FF, no SDC reads a file or names one outside the views folder,
-and the pin order lists every port once, where the DEF places it and in order
-along its edge.
+the pin order lists every port once, where the DEF places it and in order
+along its edge, and the scan-chain view lists the chains of the delivered
+netlist, which shift a pattern through correctly in simulation.
+
+
+Scan chains
+~~~~~~~~~~~
+
+The block has 16 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``.
+Every register is a rising-edge scan flop clocked by ``clk``, and every flop
+shifts while ``scan_en`` is 1, with the clock gates held open. The AXI
+registers therefore shift on ``clk`` like the rest. Chains 0 to 14 hold the
+core-clock flops, in strips from west to east, and chain 15 holds the AXI
+registers. After the clock tree each chain is ordered so that the flops of one
+clock leaf follow each other. In release 1.2 chains 0 to 14 hold 1,652 or
+1,653 flops and chain 15 holds 181, 24,963 in all, of which 92 are spare
+flops. The shift clock period is 10 ns.
+
+Each revision delivers its chains in ``saddleback_scan.txt``, traced in its
+routed DEF. The file holds eight header lines, then for each chain a
+``chain`` line followed by one ``flop`` line per flop in shift order, the flop
+next to the scan input first. Fields are separated by spaces, and instance
+names are those of the netlist without escape characters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - record
+     - fields
+     - content
+   * - ``design``
+     - name
+     - ``saddleback``
+   * - ``revision``
+     - name
+     - ``saddleback`` or ``saddleback_eco``
+   * - ``chains``
+     - count
+     - 16
+   * - ``scan_flops``
+     - count
+     - flops in all chains
+   * - ``spare_flops``
+     - count
+     - spare flops in all chains
+   * - ``scan_enable``
+     - port, value
+     - ``scan_en 1``, the value that selects shift
+   * - ``clock``
+     - port, edge
+     - ``clk rising``
+   * - ``shift_period_ns``
+     - period
+     - shift clock period of the ``shift`` constraints
+   * - ``chain``
+     - index, scan input, scan output, length, output parity
+     - output parity is the number of inversions, modulo 2, from the state
+       of the last flop to the scan output, counting its QN output
+   * - ``flop``
+     - chain, position, instance, parity, spare
+     - position counts from 0 at the scan input. Parity is the number of
+       inversions, modulo 2, from the scan input to the flop's SI pin, so the
+       flop holds the shifted-in bit inverted when it is 1. Spare is ``yes``
+       for a spare flop and ``no`` for the others.
+
+The scan flops have only an inverted output (QN), so every flop inverts the
+bit that it passes on, and a link between flops can also pass inverters. A
+bit that enters at ``scan_in[i]`` leaves ``scan_out[i]`` after as many clocks
+as the chain has flops, inverted when the last flop's parity and the output
+parity add to an odd number.
+
+Spare flops shift like every other flop. Their D input is tied low by the tie
+cell of their group, so in a capture cycle they load 0. A metal-only change
+that uses a spare flop comes with a new scan view.
+
+``make check_views`` traces the chains again in the delivered netlist
+(``saddleback.v``) and requires the same chains, order, parities and spare
+marking, a header that agrees with the delivered shift SDC, and ``scan_en``
+at every flop's SE pin with every flop clocked without inversion from
+``clk``. It then shifts a known pattern through the delivered netlist in the
+view's chain order, twice the longest chain and 32 cycles more, and requires
+every chain to give the pattern back after its length with the view's
+inversion.
 
 
 Timing at the top
@@ -304,7 +397,7 @@ Timing at the top
 
 Every arc of the timing models starts or ends at the block's ``clk`` pin and
 includes the block's clock tree. The models give that insertion delay as the
-clock tree path of ``clk``, which is the same in both revisions:
+clock tree path of ``clk``, which is the same in both revisions of release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -313,14 +406,14 @@ clock tree path of ``clk``, which is the same in both revisions:
      - latest arrival (ps)
      - earliest arrival (ps)
    * - SS
-     - 331 to 379
-     - 274 to 319
+     - 320 to 361
+     - 271 to 313
    * - TT
-     - 250 to 292
-     - 212 to 252
+     - 233 to 272
+     - 201 to 239
    * - FF
-     - 203 to 241
-     - 172 to 207
+     - 186 to 221
+     - 160 to 193
 
 The range follows the slew at the ``clk`` pin. The top's clock tree must
 treat the block's ``clk`` pin as a sink with this delay, so that the clock
@@ -335,15 +428,82 @@ top's tree misses the balance by some skew, that skew is taken from the
 budgets of the ports that it affects.
 
 The block keeps its own hold margin. Its layout repairs hold to 20 ps at
-every corner, and sign-off holds both revisions to at least 15 ps at SS and
-FF in both modes (a goal of each sign-off configuration). The recorded sign-off runs
-of release 1.1 (runs 21 and 22) read +18.8 ps at FF and +47.7 ps at SS in both
-revisions and both modes, and the views' timing read of the delivered netlist
-and parasitics gives +21.4 ps at FF and +49.7 ps at SS in both revisions. A top
-that times the block flat, with its own clock arrivals and parasitics, can
-read hold inside the block a few picoseconds worse than the block's own run,
-and the margin leaves room for that. The top need not repair hold inside the
-block, and the timing models hide paths inside it.
+every corner, and a last round for slew limits on the routed wires may take a
+few paths under that. Sign-off holds both revisions to at least 15 ps at SS
+and FF in both modes (a goal of each sign-off configuration). The recorded
+sign-off runs of release 1.2 (runs 32 and 33) read +16.7 ps at FF and +50.2 ps
+at SS in the base and +18.0 ps and +51.3 ps in the ECO revision, and the
+views' timing read of the delivered netlist and parasitics gives +17.8 ps at
+FF and +56.2 ps at SS in the base and +19.6 ps and +55.6 ps in the ECO
+revision. A top that times the block flat, with its own clock arrivals and
+parasitics, can read hold inside the block a few picoseconds worse than the
+block's own run, and the margin above zero leaves room for that. The top
+need not repair hold inside the block, and the timing models hide paths
+inside it.
+
+
+Spare cells
+-----------
+
+The base layers of both revisions hold 1,124 spare cells in 86 groups, so that
+a functional fix after the base masks are made can be done in metal and vias
+alone. The specification's floorplan section gives the plan and derives its
+pitch. Every group holds one scan flop on the core clock, two NAND2, two NOR2,
+two inverters, a buffer, an AOI21, an OAI21, an AO22 (a 2:1 multiplexer with
+one of the inverters) and an XOR2, with a tie cell of its own, and three
+groups by the register unit also hold two scan flops on ``clk_axi``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 10 46
+
+   * - type
+     - cell
+     - count
+     - connections as delivered
+   * - ``sdf``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 86
+     - D tied low, CLK on a leaf of the ungated core clock tree, SE on
+       ``scan_en``, SI and QN in a scan chain
+   * - ``axisdf``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 6
+     - D tied low, CLK on a leaf behind the AXI clock gate, SE on ``scan_en``,
+       SI and QN in chain 15
+   * - ``nand2``, ``nor2``, ``inv``
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``, ``INVx2_ASAP7_75t_L``
+     - 172 each
+     - every input tied low, output open
+   * - ``buf``, ``aoi21``, ``oai21``, ``ao22``, ``xor2``
+     - ``BUFx4f_ASAP7_75t_L``, ``AOI21x1_ASAP7_75t_L``,
+       ``OAI21x1_ASAP7_75t_L``, ``AO22x1_ASAP7_75t_L``, ``XOR2x1_ASAP7_75t_L``
+     - 86 each
+     - every input tied low, output open
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 86
+     - output ``spare_gNNN_tie_net`` to the spares of its own group only
+
+Spare instances are named ``spare_gNNN_TYPE_I`` and found by that prefix. The
+spares stage lists every spare with its cell, group, type, clock and place in
+``spares.txt`` of the base's results folder, and every spare is placed fixed.
+Groups stand one every 28.08 um, two to a tile over the filters, the line
+store's packer, the write queue and arbiter and the register unit, and every
+placed cell of the routed base lies within 32.5 um of a spare of each type
+(24.6 um from an AXI register to an AXI spare flop). The spares are 1.27% of
+the standard-cell instances and 0.88% of the standard-cell area, taps and fill
+left out.
+
+A fix takes a spare by breaking its input ties in metal and routing its
+output, which is open. A spare flop is already clocked, enabled for shift and
+in a chain, so a fix that uses one changes neither the clock tree nor the
+chain order. The check of the spares (``scripts/check_spares.py``, run among
+the own checks of both revisions) reports the groups, the farthest cell from
+each spare type, and the clock net, leaf and chain of every spare flop, and
+fails if a spare input is driven by anything but its tie, a spare gate output
+has a load, a spare flop is off its clock or chain, or a spare differs
+between the base and the ECO revision. The I/O ECO uses no spare.
 
 
 ECO revision

@@ -832,6 +832,18 @@ which carries only wires, and the four channels open south onto the arbiter
 and the read select below the row, next to the horizontal filter. The
 horizontal filter and the output stage lie east of the row, by the SAO pins.
 
+Every transpose macro is flipped north to south (DEF orientations FS and S),
+so that its address, enables and clock are at the south end of the pin edge,
+next to the write queue and arbiter, and the read data at the north end. The
+macro heights are whole M4 pitches and the pins lie 0.012 um above a track,
+so a flipped macro on the macro grid would have its pins half a track off.
+The flipped macros therefore stand four rows below the macro grid, the 256x128
+macros at y = 145.80 um and the 256x32 macros at y = 189.00 um, where every pin
+is on its track. ``runs/013_transpose_flip.rst`` records the layouts that
+decided this: the worst arbiter path gained 43 ps, the design lost 3,700 hold
+cells and the global router's overflow fell, for 23 ps on the worst read path,
+which keeps more than 250 ps, and 0.7% more wire.
+
 The twelve slot macros stand along the south edge in six facing pairs, and the
 two overflow macros are stacked against the east edge with their pins facing
 west, about 217 um of macros in all. The packer and unpacker sit in the band
@@ -914,6 +926,117 @@ the same output registers. The 178 pins then have about 0.8 um each on the
 145 um half edge. The decoder input registers sit at the west edge with room
 for 455 ps of input delay, and the SAO output registers are placed so that
 480 ps from the north edge can be met by moving or cloning them.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers hold spare cells, so that a late functional fix can be made in
+metal and vias alone. They stand in groups, each with its own tie cell, and
+every group holds the cells that a fix of a few gates needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - cell
+     - per group
+     - use in a fix
+   * - ``sdf``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - a register or pipeline stage on the core clock, already on a clock leaf
+       and in a scan chain
+   * - ``axisdf``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2, in three groups
+     - a register of the register unit on ``clk_axi``
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - decode, qualify or gate a signal
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - polarity, and the select of a multiplexer
+   * - ``buf``
+     - ``BUFx4f_ASAP7_75t_L``
+     - 1
+     - a spare's output over a longer wire
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 1 each
+     - an enable or clear added to a term
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - a 2:1 multiplexer with one of the inverters, since the kit has no mux
+       cell
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - a compare bit or a parity
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - holds every spare input of its group low
+
+The gates are LVT, because a fix often lands on a path that has little slack
+left, and the flops take the threshold of the design's own flops. A fix is
+allowed 10% of the cycle, 91 ps at SS. At SS, 98% of the registers' D inputs
+in the routed base (24,283 of 24,797) have at least 141 ps of slack, the
+block's 50 ps promise and the fix together. A spare NAND2x1 takes about 28 ps at SS with a 20 ps
+input slew and 2.9 fF of load, which leaves 63 ps for the detour to the spare
+and back. Both ends of that detour are driven by x1 cells whose delay grows by
+5.1 ps/fF at SS, and the wire has 0.173 fF/um and 32 ohm/um. A detour of 2d um
+therefore costs about 1.77d + 0.0056d\ :sup:`2` ps, and d may be at most
+32 um. A square grid of pitch p leaves no point farther than p from a node,
+measured along the routing directions, so the groups stand one every 28.08 um
+(104 rows), which leaves about 4 um for the spread of a group's own cells.
+
+The pitch is laid over the core as tiles of 28.08 um. A placement of the logic
+alone, made in the spares stage and then discarded, gives each tile its cell
+area and its registers. A tile whose cells cover at least 2% of it gets one
+group, and a tile where the filters, the line store's packer, the write queue
+and arbiter or the register unit hold at least half of the registers gets two,
+a quarter pitch either side of its centre. The three groups in the tiles that
+hold the most AXI registers get the two AXI flops each. The spares stage then
+places every cell of a group at the nearest free sites of the rows next to the
+group's point, fixed, before global placement.
+
+Every spare is named ``spare_gNNN_TYPE_I`` after its group and type, and the
+group's tie cell is ``spare_gNNN_tie`` with its output net
+``spare_gNNN_tie_net``. The spares stage writes ``spares.txt`` with the name,
+cell, group, type, clock and place of every spare. Only the flops' D inputs
+and the gates' inputs are tied, and the gates' outputs stay open, so that a
+fix breaks a tie in metal and takes an output without cutting anything else.
+
+The core spare flops are connected to the ungated core clock and the AXI spare
+flops to the output of the AXI clock gate before global placement. The clock
+tree therefore builds leaves that include them, and a spare is clocked
+whether or not a unit's clock gate is enabled. Their scan enable is on
+``scan_en``, and the stitching and the reorder by clock leaf take them in like
+any scan flop, so that a spare flop that a fix uses is already on a leaf and
+in a chain. The gates and ties are marked as not to be touched when they are
+made, and the flops once the chains are final after the clock tree. No later
+repair and no ECO step then changes a spare.
+
+The spares take 0.2% of the core, well inside the 580 um2 that the placed
+utilization bar of 56.5% leaves above release 1.1's 55.7%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - groups
+     - 86 in 53 tiles, 33 of them with two
+   * - spare cells
+     - 1,124, of which 86 are tie cells and 92 flops
+   * - area
+     - 133.8 um2, 1.53 um2 a group and 0.36 um2 for each AXI flop
+   * - farthest cell from a spare of each type (routed base)
+     - 32.5 um (a port buffer at the east edge), 24.6 um from an AXI
+       register to an AXI spare flop
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1035,8 +1158,9 @@ cell placed between the select and the pin would lie on the long path too, and
 a cell sized for FF takes two to three times its FF delay at SS. The layout
 therefore keeps the nets from each address and enable select to its macro
 pins free of hold cells, and hold repair delays the short paths ahead of the
-select. The table gives the plan's estimate with the hold delay on the long
-path.
+select. The nets are kept before any repair after the clock tree, because
+setup repair also mends hold as it goes. The table gives the plan's estimate
+with the hold delay on the long path.
 
 .. list-table::
    :header-rows: 1

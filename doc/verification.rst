@@ -273,12 +273,48 @@ Checks of the project
        unconstrained and fail no check of the constraints.
    * - ``scripts/compare_clock_tree.py``, ``scripts/compare_macros.py``
      - The ECO's clock tree and macros against the base's.
+   * - ``scripts/check_spares.py``
+     - The spare cells of a layout. It reports the groups, the count, area
+       and share of the spares, and for each spare type the largest distance
+       from any cell to the nearest spare of that type. Every spare must match
+       ``spares.txt`` in name, cell and place and be fixed. Every spare input
+       must be on its group's tie, tie nets must reach only their own group's
+       spares, and spare gate outputs must be unloaded. Each spare flop must
+       be clocked from the ungated core clock or from the AXI clock gate
+       alone, hang on a leaf of the tree, take ``scan_en``, and sit in its
+       chain where ``scan_chains_cts.txt`` puts it, confirmed through its scan
+       links. The DEF and the netlist must connect the spares alike. With
+       ``--eco`` the ECO revision must keep every spare's cell, place,
+       orientation and connections.
 
-``make own_checks`` runs the first three on the final layout, and CI runs them
-on the placed design. CI also runs ``make check_floorplan`` after placement.
-``make signoff`` runs the first three on both routed layouts, the views check
-and the views' timing (``make check_views views_timing``), and the ECO's two
+``make own_checks`` runs the first three and the spare check on the final
+layout, and CI runs them on the placed design, where the spare check leaves
+out the clock leaves. CI also runs ``make check_floorplan`` after placement.
+``make signoff`` runs the first three and the spare check on both routed
+layouts (for the ECO against the base's spares), the views check and the
+views' timing (``make check_views views_timing``), and the ECO's two
 comparisons.
+
+
+Equivalence of the layout
+-------------------------
+
+``make equivalence`` proves the placed netlist equal to the RTL in two steps,
+the RTL against the synthesized netlist and the synthesized netlist against
+the placed one, and ``make eco_equivalence`` does the same for the routed ECO
+netlist. Both run in functional mode (``scan_en`` held at 0) with the scan
+outputs taken off. The second step pairs the registers one to one, and the
+spare flops have no partner in the synthesized netlist. The compared copy of
+the layout netlist therefore leaves out every spare cell and its tie, and
+joins each spare flop's scan input to the net that its output drove
+(``scripts/drop_spares.py``). The copy is written only if nothing reads a
+spare but another spare's scan input, a scan flop's scan input through
+buffers or hold cells, or a chain's output port, and it fails otherwise. With
+``scan_en`` at 0 no scan input is read, so the copy has the function of the
+full netlist. The proof leaves out the spares themselves and the scan paths,
+which the scan shift simulation and the spare check cover. The sign-off
+command's own equivalence check reads the full netlist and passes with the
+spares in place.
 
 
 Coverage and mutants
@@ -607,9 +643,23 @@ DEF, and it fails on a macro that is missing from either.
        ECO's final DEF
      - ``macros differ from the base in 1 place``
      - every ECO run
+   * - spare check
+     - input A of the first spare NAND2 of the base moved from its tie to
+       ``dec_valid`` in the final DEF and netlist
+     - ``spare_g000_nand2_0 input A is driven by port dec_valid, not its
+       group's tie spare_g000_tie``
+     - every base run
+   * - scan-chain view
+     - flops 10 and 11 of chain 3 swapped in the base's scan-chain view
+     - ``saddleback_scan.txt: chain 3 differs from the netlist``
+     - every base run
+   * - spare check of the ECO
+     - the first spare moved 0.54 um east in the ECO's final DEF
+     - ``... differs from the base ...``
+     - every ECO run
 
-No fault is kept for release runs only. The six base faults took 296 s and
-the four ECO faults 156 s with ``--only faults -j 4``. The budget fault is the
+No fault is kept for release runs only. In release 1.1 the six base faults
+took 296 s and the four ECO faults 156 s with ``--only faults -j 4``. The budget fault is the
 slowest, because its clean copy runs the whole ECO (about 95 s) into a
 folder of its own, while the damaged copy stops at the read-back. The
 sign-off command refuses ``--release`` together with ``--only``, so the faults

@@ -281,3 +281,75 @@ estimated. Area is the placed standard-cell and macro area.
      - 0
      - 40,792
      - ``012_release.rst``
+   * - 27
+     - bc1b90d, working tree
+     - global route and routed layout with the transpose macros flipped, flow of
+       release 1.1
+     - +88.2 (global route)
+     - 0
+     - -0.8 (FF, global route)
+     - 98 edges, all with free tracks
+     - 0 (router)
+     - n/a
+     - ``013_transpose_flip.rst``
+   * - 28
+     - bc1b90d, working tree
+     - routed layout with spare cells and the control nets kept before repair,
+       macros in R0 and MY
+     - +64.9 (router)
+     - 0
+     - +21.2 (FF, router)
+     - 251 edges, all with free tracks
+     - 0 (router)
+     - 40,890
+     - ``013_transpose_flip.rst``
+   * - 29
+     - ba0f4fa
+     - as run 28 with the transpose macros flipped
+     - +74.1 (router)
+     - 0
+     - +20.4 (FF, router)
+     - 158 edges, all with free tracks
+     - 0 (router)
+     - 40,660
+     - ``013_transpose_flip.rst``
+   * - 30
+     - 9f2a4aa
+     - whole sign-off of the base revision, recorded; failed the electrical check (one pin at 326 ps of slew)
+     - +83.4
+     - 0
+     - +18.1 (FF)
+     - 0
+     - 0
+     - 40,660
+     - ``014_spare_cells.rst``
+   * - 31
+     - 9f2a4aa
+     - whole sign-off of the ECO revision beside run 30; failed the electrical check (one pin at 323 ps of slew)
+     - n/a (not kept)
+     - 0
+     - +17.9 (FF)
+     - 0
+     - 0
+     - 40,693
+     - ``014_spare_cells.rst``
+   * - 32
+     - f0060ed
+     - whole sign-off of the base revision, recorded, with the routed limits round
+     - +83.4
+     - 0
+     - +16.7 (FF)
+     - 0
+     - 0
+     - 40,661
+     - ``014_spare_cells.rst``
+   * - 33
+     - f0060ed
+     - whole sign-off of the ECO revision beside run 32, recorded
+     - +76.8
+     - 0
+     - +18.0 (FF)
+     - 0
+     - 0
+     - 40,698
+     - ``014_spare_cells.rst``
