@@ -24,7 +24,7 @@ layout_stage = RESULTS_DIR=$(R) REPORTS_DIR=$(R)/reports PLATFORM_DIR=$(PLATFORM
 	FLOW_THREADS=$(FLOW_THREADS) $(LAYOUT_HOOKS) $(LAYOUT_RUN) flow/$(1).tcl
 
 .PHONY: synth synth_units floorplan power_grid taps scan_swap spares global_place detail_place placed equivalence \
-	early_signoff check_floorplan layout_picture ci_flow cts global_route detail_route routed gds layout FORCE
+	early_signoff check_floorplan skew_read layout_picture ci_flow cts global_route detail_route routed gds layout FORCE
 
 synth: $(R)/synth.v
 $(LAYOUT_STAGES): %: $(R)/%.odb
@@ -123,6 +123,14 @@ PICTURE_RUN = $(or $(PYTHON_EXE),python3) flow/picture.py \
 	--lef $(foreach vt,$(CELL_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	      $(foreach macro,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
 ECO_PICTURE ?= doc/eco_pins.png
+
+# the clock read of the routed base: the earliest and latest registers and their leaves, one corner
+# a session
+skew_read: $(R)/detail_route.odb
+	@for corner in SS FF; do \
+	  SKEW_CORNER=$$corner $(call layout_stage,skew) > $(R)/logs/skew_$$corner.log 2>&1 || { tail -n 20 $(R)/logs/skew_$$corner.log; exit 1; }; \
+	  cat $(R)/reports/skew_read_$$corner.rpt; \
+	done
 
 layout_picture:
 	$(PICTURE_RUN) --def $(R)/final.def --out $(LAYOUT_PICTURE)
