@@ -490,7 +490,7 @@ spares stage lists every spare with its cell, group, type, clock and place in
 ``spares.txt`` of the base's results folder, and every spare is placed fixed.
 Groups stand one every 28.08 um, two to a tile over the filters, the line
 store's packer, the write queue and arbiter and the register unit, and every
-placed cell of the routed base lies within 32.5 um of a spare of each type
+placed cell of the routed base lies within 33.3 um of a spare of each type
 (24.6 um from an AXI register to an AXI spare flop). The spares are 1.27% of
 the standard-cell instances and 0.88% of the standard-cell area, taps and fill
 left out.

@@ -1035,8 +1035,8 @@ utilization bar of 56.5% leaves above release 1.1's 55.7%.
    * - area
      - 133.8 um2, 1.53 um2 a group and 0.36 um2 for each AXI flop
    * - farthest cell from a spare of each type (routed base)
-     - 32.5 um (a port buffer at the east edge), 24.6 um from an AXI
-       register to an AXI spare flop
+     - 31.9 to 33.3 um by type (a port buffer at the east edge), 24.6 um
+       from an AXI register to an AXI spare flop
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -43,8 +43,8 @@ edge) get none. The spare check on the routed base
      axisdf  from 175 AXI flops  24.6                u_regs/s_axi_rdata[11]$_DFFE_PP_
    PASS spares base flops: 92 spare flops on the right clock, on scan_en and in their chains, each on a leaf of the tree
 
-The farthest cell from a spare of most types is a port buffer at the east
-edge, 32.5 to 33.3 um away, against the 32 um that the specification's fix
+The farthest cell from a spare of each type is a port buffer at the east
+edge, 31.9 to 33.3 um away, against the 32 um that the specification's fix
 budget allows, which is about 1 ps of the 91 ps. The check reads 372.8 um from
 the farthest cell to an AXI spare flop, which stands by the register unit at
 the west, and 24.6 um from the farthest AXI register.
@@ -114,10 +114,10 @@ hold cell fell from 7 to 0 and data pins from 579 to 517.
 Clock skew
 ----------
 
-``flow/skew.tcl`` reads the earliest and the latest register of the core
-clock on the routed base, one corner a session, follows both up the tree to
-the net where their paths part, and times the paths that start or end on
-their two leaves.
+``flow/skew.tcl`` (``make skew_read``) reads the earliest and the latest
+register of the core clock on the routed base, one corner a session, follows
+both up the tree to the net where their paths part, and times the paths that
+start or end on their two leaves.
 
 .. code-block:: text
 

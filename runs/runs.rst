@@ -353,3 +353,23 @@ estimated. Area is the placed standard-cell and macro area.
      - 0
      - 40,698
      - ``014_spare_cells.rst``
+   * - 34
+     - ef1fafb
+     - release run of the base revision from a clean clone beside the lock
+     - +83.4
+     - 0
+     - +16.7 (FF)
+     - 0
+     - 0
+     - 40,661
+     - ``015_release.rst``
+   * - 35
+     - ef1fafb
+     - release run of the ECO revision beside run 34
+     - +76.8
+     - 0
+     - +18.0 (FF)
+     - 0
+     - 0
+     - 40,698
+     - ``015_release.rst``
