@@ -1,3 +1,5 @@
+# the flow scripts of the installed open flow, where the environment does not name them
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS ?= 8
 
