@@ -17,7 +17,7 @@ with status 0::
    SIGNOFF PASS saddleback_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
 
 The clone had no specification lock beside it, so the lock check had nothing
-to compare (``there is no ../shared/lock``). Runs 25 and 26 repeated the
+to compare and was not applicable. Runs 25 and 26 repeated the
 release run with the same command from a fresh clone placed beside the lock,
 with its own empty ``build`` folder and home. There the lock check found all
 7 locked files present and unchanged, no pending row off the locked list and
