@@ -12,6 +12,12 @@ The block holds an output's valid and its data steady until the transfer, and
 only a reset takes valid down before that. Data outputs have no meaning while
 their valid is low.
 
+Three revisions are built. ``saddleback`` is the base revision of release 1.2.
+``saddleback_fix`` carries the one change made after RTL freeze, ``STATUS``
+bit 3, in metal on the base layers of ``saddleback``, and ``saddleback_eco``
+is the I/O ECO of ``saddleback_fix``. Where the revisions differ, the text
+names them.
+
 
 Block format
 ------------
@@ -472,7 +478,8 @@ ignore writes.
      - ``STATUS``
      - RW1C
      - 0x0000_0000
-     - [0] early start, [1] dropped blocks, [2] fill error
+     - [0] early start, [1] dropped blocks, [2] fill error, [3] spill wait
+       (``saddleback_fix`` and ``saddleback_eco``; reads 0 in ``saddleback``)
    * - 0x010
      - ``EPOCH``
      - RO
@@ -502,12 +509,27 @@ width or height below 64 is then stored as 64 and one above 8,192 as 8,192.
 ``CHROMA_QP`` stores any 5-bit value as written and reads it back. The filters
 use each offset clipped to -12 to 12.
 
-``STATUS`` holds three sticky bits. Bit 0 is set when a picture was completed
+``STATUS`` holds sticky bits. Bit 0 is set when a picture was completed
 with filler blocks, bit 1 when blocks were dropped after the end of a picture
-or before the first start flag, and bit 2 on a fill error. A bit is cleared by
-writing 1 to it. The core signals each event as a pulse that it stretches to
-two core cycles, and the bit is set by the next ``clk_axi`` edge. A bench must
-allow two ``clk_axi`` cycles between an event and its bit.
+or before the first start flag, and bit 2 on a fill error. In
+``saddleback_fix`` and ``saddleback_eco``, bit 3 is set when the line store
+stops at a group with a tail because the spill port holds a tail off. A bit
+is cleared by writing 1 to it. The core signals each event as a pulse that it
+stretches to two core cycles, and the bit is set by the next ``clk_axi`` edge.
+A bench must allow two ``clk_axi`` cycles between an event and its bit. In
+``saddleback`` bit 3 reads 0 and ignores writes.
+
+The spill-wait event is raised in every core cycle in which all of these
+hold: the packer holds a group whose code has a tail, that tail must leave
+through the spill port (the overflow queue is full or a tail is outside), and
+the spill buffer behind the port still holds a tail. That buffer takes a tail
+only at an edge at which ``spill_valid`` is high and ``spill_ready`` low, so
+the event needs at least one edge with ``spill_ready`` low while a tail waits
+at the port, followed by two more tails before the port takes the first. It is
+never raised in a run in which ``spill_ready`` stays high, and it can still be
+raised in the first cycle after ``spill_ready`` rises, while the buffer empties.
+A stop that lasts several cycles raises the event in each of them, so a clear
+during the stop leaves the bit set.
 
 ``EPOCH`` shows the epoch of the line store. It advances by one at the first
 cycle of every core reset. It is cleared only when the core reset and the AXI
@@ -580,8 +602,11 @@ any order.
      - Return to their reset values. ``STAGE`` reads 0, so the next start
        flag waits for a new staged set.
    * - sticky events
-     - None are raised by the reset itself.
-     - Events that occur while the AXI domain is in reset are lost.
+     - None are raised by the reset itself. A stretched pulse in flight is
+       cut, and a spill wait ends with the reset, because the spill buffer
+       empties. ``STATUS`` keeps its bits.
+     - ``STATUS`` returns to 0, bit 3 included. Events that occur while the
+       AXI domain is in reset are lost.
    * - ports held idle during the reset
      - ``dec_ready``, ``fill_ready``, ``sao_valid``, ``spill_valid`` low.
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
@@ -655,6 +680,13 @@ resource, or states that the order between them is free.
      - The bit stays set.
    * - Two events on different ``STATUS`` bits at one edge
      - Both bits are set.
+   * - A ``STATUS`` bit 3 clear while the line store is stopped by the spill
+       port (``saddleback_fix``, ``saddleback_eco``)
+     - The bit stays set, because the event is raised again in every cycle of
+       the stop. A clear takes effect once the stop has ended and two more
+       ``clk_axi`` edges have passed.
+   * - A ``STATUS`` write of 1 to bit 3 in ``saddleback``
+     - Ignored. The bit reads 0.
    * - A write to ``PIC_SIZE`` or ``CHROMA_QP`` while ``STAGE`` reads 1
      - Ignored, with an OKAY response. The staged set is taken as it was
        when ``STAGE`` was written 1.
