@@ -5,12 +5,13 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include flow/views.mk
+include eco/fix.mk
 include eco/eco.mk
 
 SIGNOFF_CONFIG ?= signoff/saddleback.toml
 MODEL_DIR = build/model
 
-.PHONY: cases model-test model bench mutants mutant-proofs ci signoff
+.PHONY: cases model-test model bench bench_fix mutants mutant-proofs ci signoff
 
 # reference model and test cases
 cases:
@@ -42,20 +43,24 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants
 
+# the changed RTL's testbench and coverage, on the patched copy
+bench_fix: fix_source
+	signoff run $(FIX_SIGNOFF_CONFIG) --only lock,design,bench,coverage -j 8 --out build/signoff/bench_fix
+
 # equivalence proofs of surviving mutants, outside CI
 mutant-proofs:
 	python3 tests/mutants/prove_equivalent.py
 
 # what CI runs
-ci: model-test bench ci_flow own_checks_placed
+ci: model-test bench bench_fix ci_flow own_checks_placed
 
-# Both revisions to GDS and their views, then three lanes side by side: the base's whole sign-off,
-# the ECO's own checks and its whole sign-off, and the own checks on both routed layouts and their
-# views. Every step runs even when one before it fails, so that every figure is printed.
-# SIGNOFF_FLAGS takes --record or --release.
+# The three levels to GDS and their views, then three lanes side by side: the base's whole sign-off
+# followed by the ECO's, the fixed base's whole sign-off started later, and every own check. At
+# most two whole sign-offs run at a time. Every step runs even when one before it fails, so that
+# every figure is printed. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_THREADS ?= 6
 SIGNOFF_FLAGS ?=
-# The ECO's whole run starts this long after the base's, so that the timing and power steps of
+# The second whole run starts this long after the first, so that the timing and power steps of
 # the two runs, which take the most memory, do not overlap. Together they once ran out of 47 GB.
 SIGNOFF_STAGGER ?= 600
 SIGNOFF_LOGS ?= build/signoff_logs
@@ -66,19 +71,22 @@ signoff_step = start=$$(date +%s); $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; step_st
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); status=0; \
-	$(call signoff_step,layout,$(MAKE) --no-print-directory layout eco_gds views views_eco) || status=1; \
-	( $(call signoff_step,signoff_base,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)) ) & base=$$!; \
+	$(call signoff_step,layout,$(MAKE) --no-print-directory layout fix fix_gds eco eco_gds views views_fix views_eco) || status=1; \
 	( lane=0; \
-	  $(call signoff_step,eco_checks,$(MAKE) --no-print-directory eco_clock_tree eco_macros eco_equivalence) || lane=1; \
-	  sleep $(SIGNOFF_STAGGER); \
+	  $(call signoff_step,signoff_base,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)) || lane=1; \
 	  $(call signoff_step,signoff_eco,signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)) || lane=1; \
-	  exit $$lane ) & eco=$$!; \
+	  exit $$lane ) & base=$$!; \
+	( sleep $(SIGNOFF_STAGGER); \
+	  $(call signoff_step,signoff_fix,signoff run $(FIX_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)) ) & fixed=$$!; \
 	( lane=0; \
 	  $(call signoff_step,own_checks,$(MAKE) --no-print-directory own_checks SIM_THREADS=2) || lane=1; \
+	  $(call signoff_step,fix_checks,$(MAKE) --no-print-directory fix_equivalence) || lane=1; \
+	  $(call signoff_step,own_checks_fix,$(MAKE) --no-print-directory own_checks_fix SIM_THREADS=2) || lane=1; \
+	  $(call signoff_step,eco_checks,$(MAKE) --no-print-directory eco_clock_tree eco_macros eco_equivalence) || lane=1; \
 	  $(call signoff_step,own_checks_eco,$(MAKE) --no-print-directory own_checks_eco SIM_THREADS=2) || lane=1; \
 	  $(call signoff_step,check_views,$(MAKE) --no-print-directory check_views) || lane=1; \
 	  $(call signoff_step,views_timing,$(MAKE) --no-print-directory views_timing) || lane=1; \
 	  exit $$lane ) & own=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; wait $$own || status=1; \
+	wait $$base || status=1; wait $$fixed || status=1; wait $$own || status=1; \
 	cat $(SIGNOFF_LOGS)/times.txt; \
 	exit $$status

@@ -1,18 +1,23 @@
 VIEWS_DIR ?= build/views
 VIEWS_RESULTS ?= $(DESIGN_RESULTS)
 VIEWS_ECO_RESULTS ?= build/saddleback_eco
+VIEWS_FIX_RESULTS ?= build/saddleback_fix
 VIEWS_CONFIG ?= $(SIGNOFF_CONFIG)
 VIEWS_ECO_CONFIG ?= signoff/saddleback_eco.toml
+VIEWS_FIX_CONFIG ?= signoff/saddleback_fix.toml
 VIEWS_DATABASE ?= detail_route.odb
 VIEW_CORNERS = SS TT FF
 VIEW_SPEF_CORNERS = SS FF
 VIEW_MODES = func shift
 
-.PHONY: views views_eco view_set check_views views_timing paths
+.PHONY: views views_fix views_eco view_set check_views views_timing paths
 
 # each revision is made by the same rules in a make of its own
 views:
 	@$(MAKE) --no-print-directory view_set VIEW_NAME=$(DESIGN_TOP) VIEW_RESULTS=$(VIEWS_RESULTS) VIEW_CONFIG=$(VIEWS_CONFIG)
+
+views_fix:
+	@$(MAKE) --no-print-directory view_set VIEW_NAME=$(DESIGN_TOP)_fix VIEW_RESULTS=$(VIEWS_FIX_RESULTS) VIEW_CONFIG=$(VIEWS_FIX_CONFIG)
 
 views_eco:
 	@$(MAKE) --no-print-directory view_set VIEW_NAME=$(DESIGN_TOP)_eco VIEW_RESULTS=$(VIEWS_ECO_RESULTS) VIEW_CONFIG=$(VIEWS_ECO_CONFIG)
@@ -20,7 +25,7 @@ views_eco:
 # every revision whose layout or views exist is checked
 check_views:
 	@status=0; checked=0; \
-	for revision in "$(DESIGN_TOP) $(VIEWS_RESULTS)" "$(DESIGN_TOP)_eco $(VIEWS_ECO_RESULTS)"; do \
+	for revision in "$(DESIGN_TOP) $(VIEWS_RESULTS)" "$(DESIGN_TOP)_fix $(VIEWS_FIX_RESULTS)" "$(DESIGN_TOP)_eco $(VIEWS_ECO_RESULTS)"; do \
 	  set -- $$revision; \
 	  if [ -d $(VIEWS_DIR)/$$1 ] || [ -f $$2/final.def ]; then \
 	    checked=$$((checked + 1)); \
@@ -32,7 +37,7 @@ check_views:
 	exit $$status
 
 # each revision's delivered netlist, parasitics and functional SDC, timed with the kit's libraries alone
-VIEWS_TIMING_NAMES ?= $(DESIGN_TOP) $(DESIGN_TOP)_eco
+VIEWS_TIMING_NAMES ?= $(DESIGN_TOP) $(DESIGN_TOP)_fix $(DESIGN_TOP)_eco
 
 views_timing:
 	@mkdir -p $(VIEWS_DIR)/work/timing; status=0; \
