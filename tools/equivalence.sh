@@ -33,9 +33,14 @@ python3 tools/drop_ports.py "$results/synth.v" "$work/rtl_synth/inputs/synth.v" 
 cp -r "$results/synth_hints" "$work/rtl_synth/inputs/hints"
 cp "$work/rtl_synth/inputs/synth.v" "$work/rtl_synth/inputs/reference.v.boxes" "$work/synth_layout/inputs/"
 python3 tools/drop_ports.py "$netlist" "$work/synth_layout/inputs/layout.v" scan_out
-# spare cells have no partner in the synthesized netlist; the copy leaves them out only if nothing
-# functional reads them
-python3 scripts/drop_spares.py "$work/synth_layout/inputs/layout.v" "$work/synth_layout/inputs/layout.v"
+# Spare cells have no partner in the synthesized netlist; the copy leaves them out only if nothing
+# functional reads them. After a metal change the spares that it used stay, each flop under the
+# name of the register that it takes, from the change's map.
+spare_map=()
+if [ -n "${EQUIVALENCE_SPARE_MAP:-}" ]; then
+  spare_map=(--map "$EQUIVALENCE_SPARE_MAP")
+fi
+python3 scripts/drop_spares.py "${spare_map[@]}" "$work/synth_layout/inputs/layout.v" "$work/synth_layout/inputs/layout.v"
 
 # RTL against the synthesized netlist, guided by the synthesis hints
 cat > "$work/rtl_synth/job.yaml" <<JOB
