@@ -144,3 +144,161 @@ proc check_port_budget {port direction least} {
   }
   puts "$port $direction delay [expr {abs($delay)}] ps, budget $least ps"
 }
+
+# cells on the paths of the moved and re-budgeted ports
+proc register_or_macro {inst} {
+  expr {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]}
+}
+
+# The trace stops at the first register, clock gate or macro. Loads of the traced nets that lie on
+# no such path are returned apart, as side loads.
+proc trace_port_cells {block ports direction} {
+  set cells [dict create]
+  set nets [dict create]
+  set queue {}
+  foreach port $ports {
+    lappend queue [[$block findBTerm $port] getNet]
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $nets [$net getName]] || [$net getSigType] eq "CLOCK"} continue
+    dict set nets [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {$direction eq "back" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[dict exists $cells [$inst getName]]} continue
+      dict set cells [$inst getName] 1
+      if {[register_or_macro $inst]} continue
+      foreach pin [$inst getITerms] {
+        if {$direction eq "back" ? [$pin isInputSignal] : [$pin isOutputSignal]} {
+          lappend queue [$pin getNet]
+        }
+      }
+    }
+  }
+  set loads [dict create]
+  dict for {name net} $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![dict exists $cells [[$iterm getInst] getName]]} {
+        dict set loads [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  return [list [dict keys $cells] [dict keys $loads]]
+}
+
+proc port_path_cells {block} {
+  set groups [dict create]
+  foreach {group prefix io direction} {sao_out sao_ OUTPUT back sao_in sao_ INPUT forward dec_in dec_ INPUT forward} {
+    set ports {}
+    foreach bterm [$block getBTerms] {
+      if {[string match $prefix* [$bterm getName]] && [$bterm getIoType] eq $io} {
+        lappend ports [$bterm getName]
+      }
+    }
+    dict set groups $group [trace_port_cells $block $ports $direction]
+    puts "$group: [llength $ports] ports, [llength [lindex [dict get $groups $group] 0]] cells on their paths"
+  }
+  return $groups
+}
+
+proc report_port_cells {file groups} {
+  set report [open $file w]
+  dict for {group lists} $groups {
+    lassign $lists cells loads
+    foreach name $cells {
+      puts $report "$group $name"
+    }
+    foreach name $loads {
+      puts $report "${group}_load $name"
+    }
+  }
+  close $report
+}
+
+# dont_touch on the free cells off the port paths, which the caller releases
+proc hold_other_cells {block groups} {
+  set free [dict create]
+  dict for {group lists} $groups {
+    foreach name [lindex $lists 0] {
+      dict set free $name 1
+    }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[logic_cell $inst] && ![$inst isDoNotTouch] && ![dict exists $free [$inst getName]]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  puts "cells held for the port repair: [llength $held]"
+  return $held
+}
+
+# dont_touch cells and nets, by master and place, and by pins and wire length
+proc net_signature {net} {
+  set pins [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]]
+  set wire [$net getWire]
+  list $pins [expr {$wire eq "NULL" ? 0 : [$wire getLength]}]
+}
+
+proc held_state {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+      dict set nets [$net getName] [net_signature $net]
+    }
+  }
+  return [list $cells $nets]
+}
+
+# The port cells beside the moved pins are the only held cells that may move.
+proc check_held_state {block before movable} {
+  lassign $before cells nets
+  lassign [held_state $block] cells_now nets_now
+  set faults {}
+  dict for {name place} $cells {
+    if {![dict exists $cells_now $name]} {
+      set inst [$block findInst $name]
+      lappend faults "cell $name [expr {$inst eq "NULL" ? "removed" : "released"}]"
+      continue
+    }
+    set now [dict get $cells_now $name]
+    if {[lindex $now 0] ne [lindex $place 0]} {
+      lappend faults "cell $name resized from [lindex $place 0] to [lindex $now 0]"
+    } elseif {$now ne $place && $name ni $movable} {
+      lappend faults "cell $name moved"
+    }
+  }
+  dict for {name place} $cells_now {
+    if {![dict exists $cells $name]} {
+      lappend faults "cell $name left marked"
+    }
+  }
+  dict for {name signature} $nets {
+    if {![dict exists $nets_now $name]} {
+      lappend faults "net $name removed or released"
+    } elseif {[lindex [dict get $nets_now $name] 0] ne [lindex $signature 0]} {
+      lappend faults "net $name reconnected"
+    } elseif {[lindex [dict get $nets_now $name] 1] != [lindex $signature 1]} {
+      lappend faults "net $name routed again"
+    }
+  }
+  dict for {name signature} $nets_now {
+    if {![dict exists $nets $name]} {
+      lappend faults "net $name left marked"
+    }
+  }
+  if {[llength $faults]} {
+    error "[llength $faults] changes to dont_touch cells and nets: [join [lrange $faults 0 9] {, }]"
+  }
+  puts "dont_touch cells and nets as found: [dict size $cells] cells, [dict size $nets] nets"
+}

@@ -1,5 +1,6 @@
 ECO_RESULTS ?= build/saddleback_eco
-ECO_BASE ?= $(DESIGN_RESULTS)
+ECO_BASE ?= $(FIX_RESULTS)
+ECO_RTL_FILES ?= $(FIX_RTL_FILES)
 ECO_SIGNOFF_CONFIG ?= signoff/saddleback_eco.toml
 ECO_HOOKS = ECO_REPAIR_TCL=tools/eco_repair.tcl
 
@@ -44,13 +45,15 @@ $(E)/final.gds: $(E)/gds.stamp
 
 eco_gds: $(E)/final.gds
 
-# Equivalence of the routed ECO netlist, before fill, with the frozen RTL. The base's synthesized
-# netlist and hints stand for the RTL side, since the ECO changes no function.
+# Equivalence of the routed ECO netlist, before fill, with the RTL of its base, which is the frozen
+# RTL with the change's patch. The base's synthesized netlist and hints stand for the RTL side,
+# since the ECO changes no function, and the base's map pairs the used spare flops.
 ECO_EQUIVALENCE = rm -rf $(E)/synth_hints && cp -L $(ECO_BASE)/synth.v $(E)/synth.v && \
 	cp -rL $(ECO_BASE)/synth_hints $(E)/synth_hints && \
-	$(EQUIVALENCE_RUN) $(E) $(DESIGN_TOP) $(E)/routed.v $(RTL_FILES)
+	EQUIVALENCE_SPARE_MAP=$(ECO_BASE)/fix_map.txt $(EQUIVALENCE_RUN) $(E) $(DESIGN_TOP) $(E)/routed.v $(ECO_RTL_FILES)
 
-$(E)/equivalence.stamp: $(E)/routed.v $(ECO_BASE)/synth.v $(RTL_FILES) tools/equivalence.sh scripts/drop_spares.py FORCE
+$(E)/equivalence.stamp: $(E)/routed.v $(ECO_BASE)/synth.v $(ECO_BASE)/fix_map.txt $(ECO_RTL_FILES) tools/equivalence.sh \
+		scripts/drop_spares.py FORCE
 	$(call content_stamp,$(ECO_EQUIVALENCE))
 
 $(E)/equivalence.pass: $(E)/equivalence.stamp

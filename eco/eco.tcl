@@ -42,6 +42,7 @@ foreach net [$block getNets] {
   }
 }
 puts "clock cells held: $clock_cells"
+set dont_touch_state [held_state $block]
 
 # Timing of the base under the new budgets. Placement estimates come first and the extraction then
 # replaces them, so that unchanged nets keep their extracted wires and every net that an edit touches
@@ -98,7 +99,7 @@ set pin_y [expr {[$die yMax] / double($dbu)}]
 
 # pins, and the port cells beside them
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set moved_cells 0
+set port_cells {}
 set touched_nets {}
 foreach port $sao_ports index [lsearch -all $sao_ports *] {
   set x [lindex $tracks [expr {$first + $index * $step}]]
@@ -111,16 +112,27 @@ foreach port $sao_ports index [lsearch -all $sao_ports *] {
     if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
     $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {[$core yMax] - $row_height}]
     $inst setPlacementStatus PLACED
-    incr moved_cells
+    lappend port_cells [$inst getName]
   }
 }
 puts "pins moved: $count, from [format %.3f [expr {$low / double($dbu)}]] to [format %.3f [expr {$high / double($dbu)}]] um, every $step tracks"
-puts "port cells moved: $moved_cells"
+puts "port cells moved: [llength $port_cells]"
+report_changes $reports_dir/eco_changes_pins.rpt $block $base_cells
 
 # Repair on the port paths. Hold is left to the repair on routed wires, because the base meets it
 # and only the routed wires show what a resized cell did to it.
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+report_changes $reports_dir/eco_changes_design.rpt $block $base_cells
+
+# Setup repair is held to the cells on the port paths. Left free, it also resized some 360 cells of
+# the filters' arithmetic on paths with over 70 ps in the base, most to slower thresholds, and the
+# repair on routed wires then resized about 250 cells to win that slack back.
+set held [hold_other_cells $block [port_path_cells $block]]
 repair_timing -setup -skip_pin_swap -setup_margin $eco_setup_margin
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+report_changes $reports_dir/eco_changes_setup.rpt $block $base_cells
 report_port_paths $reports_dir/eco_placed_ports.rpt $timing_corners
 
 # Only the cells that the ECO added, resized or moved are placed: every other cell is locked
@@ -139,6 +151,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 check_macros
+report_changes $reports_dir/eco_changes_legal.rpt $block $base_cells
 
 # new wires for every net whose pins changed or moved
 set nets [dict create]
@@ -198,6 +211,9 @@ check_macros
 check_supplies
 drt::check_drc -output_file $reports_dir/final_drc.rpt
 set changes [report_changes $reports_dir/eco_changes.rpt $block $base_cells]
+report_port_cells $reports_dir/eco_port_cells.rpt [port_path_cells $block]
+exec python3 scripts/eco_change_read.py $reports_dir > $reports_dir/eco_change_read.rpt
+check_held_state $block $dont_touch_state $port_cells
 if {$changes > $eco_cell_limit} {
   error "the ECO adds, resizes, moves or removes $changes cells, over its limit of $eco_cell_limit"
 }

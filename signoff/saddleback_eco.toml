@@ -1,9 +1,9 @@
 include = "signoff/saddleback_eco.limits.toml"
-design = "design.json"
+design = "eco/fix_design.json"
 
 [vars]
 results = "build/saddleback_eco"
-base = "build/saddleback"
+base = "build/saddleback_fix"
 
 [files]
 synth = "$base/synth.v"
@@ -47,8 +47,8 @@ names = ["dec_side[21]", "dec_side[22]", "dec_side[23]", "dec_side[24]", "dec_si
          "dec_side[27]", "dec_side[28]", "dec_side[29]", "dec_side[30]", "dec_side[31]"]
 reason = "side-band bits 31 to 21 are reserved and ignored, as the interface specification's section Decoder side band states"
 
-# The ECO starts from the routed base. Its clock tree, outline, ports, function and every pin but
-# the SAO pins, which move to the north edge, stay as they are.
+# The ECO starts from the routed base with the metal change of release 1.3. Its clock tree, outline,
+# ports, function and every pin but the SAO pins, which move to the north edge, stay as they are.
 [frozen]
 start = "$base/final.def"
 keep = ["clock_tree", "logic", "ports", "pins", "pin_order", "outline"]
@@ -138,30 +138,30 @@ sources.VSS = [
 [[fault]]
 name = "sao_budget_470"
 patch = "tests/faults/eco_sao_budget_470.patch"
-command = "make eco ECO_RESULTS=build/faults/eco FLOW_THREADS=4 -o build/saddleback/detail_route.odb -o build/saddleback/pin_order.txt"
+command = "make eco ECO_RESULTS=build/faults/eco FLOW_THREADS=4 -o build/saddleback_fix/detail_route.odb -o build/saddleback_fix/pin_order.txt"
 says = "under the ECO's budget of 480 ps"
-needs = ["build/saddleback/detail_route.odb", "build/saddleback/pin_order.txt"]
+needs = ["build/saddleback_fix/detail_route.odb", "build/saddleback_fix/pin_order.txt"]
 
 [[fault]]
 name = "clock_buffer_moved"
 build = "python3 tests/faults/move_component.py build/saddleback_eco/final.def clkbuf_ --prefix --dx 0.54"
-command = "python3 scripts/compare_clock_tree.py build/saddleback/final.def build/saddleback_eco/final.def --clock clk --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/fakeram*.lef"
+command = "python3 scripts/compare_clock_tree.py build/saddleback_fix/final.def build/saddleback_eco/final.def --clock clk --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/fakeram*.lef"
 says = "clock tree differs in"
-needs = ["build/saddleback/final.def", "build/saddleback_eco/final.def"]
+needs = ["build/saddleback_fix/final.def", "build/saddleback_eco/final.def"]
 
 [[fault]]
 name = "slot_macro_moved"
 build = "python3 tests/faults/move_component.py build/saddleback_eco/final.def 'u_line_store/g_slot[5].u_sram/u_macro' --dx 1.08"
-command = "python3 scripts/compare_macros.py build/saddleback/final.def build/saddleback_eco/final.def --lef $FLOW_HOME/platforms/asap7/lef/fakeram*.lef --count 22"
+command = "python3 scripts/compare_macros.py build/saddleback_fix/final.def build/saddleback_eco/final.def --lef $FLOW_HOME/platforms/asap7/lef/fakeram*.lef --count 22"
 says = "macros differ from the base"
-needs = ["build/saddleback/final.def", "build/saddleback_eco/final.def"]
+needs = ["build/saddleback_fix/final.def", "build/saddleback_eco/final.def"]
 
 [[fault]]
 name = "transpose_macro_flipped"
 build = "python3 tests/faults/move_component.py build/saddleback_eco/final.def 'u_transpose/g_bank[2].u_upper/u_macro' --orient FN"
-command = "python3 scripts/compare_macros.py build/saddleback/final.def build/saddleback_eco/final.def --lef $FLOW_HOME/platforms/asap7/lef/fakeram*.lef --count 22"
+command = "python3 scripts/compare_macros.py build/saddleback_fix/final.def build/saddleback_eco/final.def --lef $FLOW_HOME/platforms/asap7/lef/fakeram*.lef --count 22"
 says = "macros differ from the base"
-needs = ["build/saddleback/final.def", "build/saddleback_eco/final.def"]
+needs = ["build/saddleback_fix/final.def", "build/saddleback_eco/final.def"]
 
 [[fault]]
 name = "spare_moved_by_eco"
