@@ -148,8 +148,6 @@ set enable_before [report_pin_paths [list [$lower_macro findITerm ce_in] [$upper
 global_route -start_incremental
 
 # connections: each used input leaves its tie, and each role's output gets a net of its own
-set map [open $results_dir/fix_map.txt w]
-puts $map "role spare master x_um y_um pins"
 set outputs [dict create]
 foreach {role type pins} $change {
   set spare [dict get $placed $role]
@@ -176,12 +174,7 @@ foreach {role type pins} $change {
     $net setDoNotTouch 0
     $iterm disconnect
     $iterm connect $net
-    lappend connections $pin=[$net getName]
   }
-  lappend connections [[[output_iterm $spare] getMTerm] getName]=[[dict get $outputs $role] getName]
-  lassign [inst_xy $spare] x y
-  puts $map [format "%s %s %s %.3f %.3f %s" $role [$spare getName] [[$spare getMaster] getName] \
-      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [join $connections ,]]
 }
 
 # long nets of the change get BUFx4f spares as repeaters
@@ -190,13 +183,26 @@ set change_nets [dict values $outputs]
 foreach {spare role} $repeaters {
   lappend change_nets [output_net $spare]
   dict set placed $role $spare
+}
+puts "repeaters: [expr {[llength $repeaters] / 2}]"
+
+# the map from each register, gate and repeater of the change to its spare, with its final pins
+set map [open $results_dir/fix_map.txt w]
+puts $map "role spare master x_um y_um pins"
+dict for {role spare} $placed {
+  set connections {}
+  foreach iterm [$spare getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {$pin in {CLK SE SI} || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      lappend connections $pin=[[$iterm getNet] getName]
+    }
+  }
   lassign [inst_xy $spare] x y
-  puts $map [format "%s %s %s %.3f %.3f A=%s,Y=%s" $role [$spare getName] [[$spare getMaster] getName] \
-      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [[[$spare findITerm A] getNet] getName] \
-      [[output_net $spare] getName]]
+  puts $map [format "%s %s %s %.3f %.3f %s" $role [$spare getName] [[$spare getMaster] getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [join $connections ,]]
 }
 close $map
-puts "repeaters: [expr {[llength $repeaters] / 2}]"
 
 global_route -end_incremental -congestion_report_file $reports_dir/fix_global_route_congestion.rpt
 

@@ -129,7 +129,7 @@ $(W)/scan.stamp: $(VIEW_RESULTS)/final.def $(W)/shift_source.sdc scripts/scan_ch
 $(V)/$(DESIGN_TOP)_scan.txt: $(W)/scan.stamp
 	@mkdir -p $(@D)
 	$(call view_timed,scan,python3 scripts/scan_chain_view.py --def $(VIEW_RESULTS)/final.def --revision $(VIEW_NAME) \
-		--sdc $(W)/shift_source.sdc --out $@)
+		--sdc $(W)/shift_source.sdc $(if $(wildcard $(VIEW_RESULTS)/fix_map.txt),--map $(VIEW_RESULTS)/fix_map.txt) --out $@)
 
 # Constraints are copied at every call with the files that they source written inline, and a copy
 # is rewritten only when its text changes. The timing model's copy has no driving cells. Both

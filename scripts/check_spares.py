@@ -29,6 +29,9 @@ LEAF_CELLS = ("BUF",) + INVERTERS
 SCAN_LINK_CELLS = ("BUF", "HB") + INVERTERS
 CHAINS = 16
 TILE_UM = 10.0
+MAP_NAME = "fix_map.txt"
+MAP_HEADER = "role spare master x_um y_um pins".split()
+REPEATER_ROLE = re.compile(r"(.+)_repeat\d+$")
 COMPONENT = re.compile(r"\s*- (\S+) (\S+)(.*);\s*$", re.S)
 PLACE = re.compile(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
 
@@ -295,6 +298,35 @@ def read_plan(path):
     return plan
 
 
+def read_map(path):
+    """{spare: (role, master, x_um, y_um, {pin: net})} of the spares that a metal-only change took."""
+    change = {}
+    roles = {}
+    lines = open(need(path)).read().splitlines()
+    if not lines or lines[0].split() != MAP_HEADER:
+        raise CheckError(f"{path}: the first line is not '{' '.join(MAP_HEADER)}'")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != len(MAP_HEADER):
+            raise CheckError(f"{path}:{number}: cannot read '{line.strip()}'")
+        role, spare, master, x, y, connections = fields
+        pins = {}
+        for connection in connections.split(","):
+            pin, equals, net = connection.partition("=")
+            if not equals or not pin or not net or pin in pins:
+                raise CheckError(f"{path}:{number}: cannot read the connection '{connection}'")
+            pins[pin] = plain(net)
+        if spare in change:
+            raise CheckError(f"{path}:{number}: {spare} is listed twice")
+        if role in roles:
+            raise CheckError(f"{path}:{number}: role {role} is listed twice, also on line {roles[role]}")
+        roles[role] = number
+        change[plain(spare)] = (role, master, float(x), float(y), pins)
+    return change
+
+
 def read_chains(path):
     chains = collections.defaultdict(list)
     for number, line in enumerate(open(need(path)), 1):
@@ -322,6 +354,39 @@ def find_spares(layout, failures):
             failures.append(f"{name} is a {master}, which is not a {kind} spare")
         spares[name] = (int(match.group(1)), kind)
     return spares
+
+
+def taken_pins(layout, name, group, kind):
+    """Pins of a spare that a change took: data inputs off the group's tie, a gate output with a
+    load, or a flop output read by more than the scan link to the next flop."""
+    tie = (f"spare_g{group:03d}_tie", "L")
+    pins = layout.pins.get(name, {})
+    taken = []
+    for pin, direction in sorted(layout.directions[layout.master(name)].items()):
+        net = pins.get(pin)
+        if direction == "INPUT" and not (kind in FLOP_CLOCKS and pin in SCAN_PINS):
+            if net is None or layout.driver(net) != tie:
+                taken.append(pin)
+        elif direction == "OUTPUT" and net:
+            loads = [member for member in layout.nets.get(net, []) if member != (name, pin)]
+            if kind in FLOP_CLOCKS:
+                loads = [(instance, load_pin) for instance, load_pin in loads
+                         if instance != "PIN" and load_pin != "SI"
+                         and not layout.master(instance).startswith(SCAN_LINK_CELLS)]
+            if loads:
+                taken.append(pin)
+    return taken
+
+
+def find_used(layout, spares):
+    """{name: taken pins} of every spare that a change took."""
+    used = {}
+    for name, (group, kind) in spares.items():
+        if kind != "tie":
+            taken = taken_pins(layout, name, group, kind)
+            if taken:
+                used[name] = taken
+    return used
 
 
 def centre(layout, sizes, name):
@@ -376,7 +441,9 @@ def make_tiles(cells):
     return tiles
 
 
-def report_spread(label, layout, sizes, spares):
+def report_spread(label, layout, sizes, spares, used=()):
+    """Print the spread of the spares and return the reach of each type, {type: (spares, um)}. Used
+    spares count as placed cells, and only the unused ones are reached."""
     cells = []
     area = spare_area = 0.0
     for name, (master, _) in layout.components.items():
@@ -388,9 +455,9 @@ def report_spread(label, layout, sizes, spares):
         area += width * height
         if name in spares:
             spare_area += width * height
-        else:
+        if name not in spares or name in used:
             cells.append((name, centre(layout, sizes, name)))
-    instances = len(cells) + len(spares)
+    instances = len(cells) + len(spares) - len(used)
     groups = {group for group, _ in spares.values()}
     print(f"spares of {label} in {layout.path}: {len(groups)} groups, {len(spares):,} cells of {spare_area:,.1f} um2")
     left_out = ", ".join(f"{count:,} {kind}" for kind, count in sorted(layout.physical.items()))
@@ -401,14 +468,21 @@ def report_spread(label, layout, sizes, spares):
     tiles = make_tiles(cells)
     by_kind = collections.defaultdict(list)
     for name, (_, kind) in spares.items():
-        by_kind[kind].append(centre(layout, sizes, name))
-    table = [("type", "spares", "farthest cell (um)", "cell", "at (um)")]
+        if name not in used:
+            by_kind[kind].append(centre(layout, sizes, name))
+    if used:
+        print(f"  reach of the {len(spares) - len(used):,} unused spares, the {len(used)} used ones counted as "
+              "placed cells")
+    table = [("type", "unused" if used else "spares", "farthest cell (um)", "cell", "at (um)")]
+    reach = {}
     for kind in SPARE_MASTERS:
         if kind not in by_kind:
             table.append((kind, "0", "-", "-", "-"))
+            reach[kind] = (0, None)
             continue
         distance, (name, (x, y)) = farthest(tiles, by_kind[kind])
         table.append((kind, str(len(by_kind[kind])), f"{distance:.1f}", name, f"{x:.1f} {y:.1f}"))
+        reach[kind] = (len(by_kind[kind]), distance)
 
     # the AXI spares serve the AXI registers, so their distance from those is given too
     axi_flops = []
@@ -422,7 +496,9 @@ def report_spread(label, layout, sizes, spares):
     if axi_flops and "axisdf" in by_kind:
         distance, (name, (x, y)) = farthest(make_tiles(axi_flops), by_kind["axisdf"])
         table.append(("axisdf", f"from {len(axi_flops)} AXI flops", f"{distance:.1f}", name, f"{x:.1f} {y:.1f}"))
+        reach["axisdf from AXI flops"] = (len(by_kind["axisdf"]), distance)
     print_table(table)
+    return reach
 
 
 def print_table(table):
@@ -431,8 +507,11 @@ def print_table(table):
         print("  " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
 
 
-def check_ties(layout, spares, failures):
+def check_ties(layout, spares, failures, taken=()):
+    """Ties of every spare but those that the change's map lists as taken."""
     for name, (group, kind) in sorted(spares.items()):
+        if name in taken:
+            continue
         master = layout.master(name)
         pins = layout.pins.get(name, {})
         tie = f"spare_g{group:03d}_tie"
@@ -553,6 +632,48 @@ def check_plan(layout, spares, plan, failures):
                             f"planned at ({x:g}, {y:g})")
 
 
+def check_map(layout, sizes, netlist, spares, used, change, failures):
+    """Every used spare listed in the change's map, and every listed spare used as the map gives it:
+    master, centre and each listed connection as the netlist has them, and no taken pin left out."""
+    cells, _ = netlist
+    roles = {role for role, *_ in change.values()}
+    table = [("spare", "master", "role", "connections")]
+    for name in sorted(used.keys() | change.keys()):
+        if name not in change:
+            failures.append(f"{name} is used ({', '.join(used[name])} connected) but not in the map")
+            connections = " ".join(f"{pin}={layout.pins[name].get(pin, '-')}" for pin in used[name])
+            table.append((name, layout.master(name), "-", connections))
+            continue
+        role, master, x, y, pins = change[name]
+        if name not in spares:
+            failures.append(f"the map gives {name} the role {role}, but the layout has no such spare")
+            continue
+        if name not in used:
+            failures.append(f"the map gives {name} the role {role}, but the spare is not used")
+        if master != layout.master(name):
+            failures.append(f"the map lists {name} as {master}, the layout has {layout.master(name)}")
+        found_x, found_y = centre(layout, sizes, name)
+        if abs(found_x - x) > 0.001 or abs(found_y - y) > 0.001:
+            failures.append(f"the map places {name} at ({x:g}, {y:g}), its centre is at "
+                            f"({found_x:.3f}, {found_y:.3f})")
+        netlist_pins = cells.get(name, (None, {}))[1]
+        for pin, net in sorted(pins.items()):
+            if netlist_pins.get(pin) != net:
+                failures.append(f"the map puts {name}/{pin} on {net}, the netlist on "
+                                f"{netlist_pins.get(pin, 'no net')}")
+        left_out = [pin for pin in used.get(name, []) if pin not in pins]
+        if left_out:
+            failures.append(f"the map leaves out {', '.join(f'{name}/{pin}' for pin in left_out)}, which the "
+                            "change connected")
+        repeated = REPEATER_ROLE.match(role)
+        if repeated and repeated.group(1) in roles:
+            role += f" (repeats {repeated.group(1)})"
+        table.append((name, master, role, " ".join(f"{pin}={net}" for pin, net in sorted(pins.items()))))
+    if len(table) > 1:
+        print(f"  used spares: {len(used)}, the map lists {len(change)}")
+        print_table(table)
+
+
 def check_netlist(layout, spares, netlist, failures):
     """Every spare, and every connection to a net of one, alike in the DEF and the netlist."""
     cells, aliases = netlist
@@ -584,44 +705,54 @@ def check_netlist(layout, spares, netlist, failures):
                 failures.append(f"{instance}/{pin} is on {net} in the DEF but not in the netlist")
 
 
-def spare_view(layout, spares):
-    """Place and connections of every spare, and the members of the nets of the spare gates and ties."""
+def spare_view(layout, spares, used=()):
+    """Place and connections of every spare, and the members of the nets of the unused spare gates and
+    ties and of the outputs of the used spares."""
     view = {}
     for name, component in layout.components.items():
         if not name.startswith("spare_"):
             continue
         pins = dict(layout.pins.get(name, {}))
         nets = {}
-        if spares.get(name, (None, None))[1] not in FLOP_CLOCKS:
+        if name in used:
+            outputs = [pin for pin, direction in layout.directions[component[0]].items() if direction == "OUTPUT"]
+            nets = {pins[pin]: sorted(layout.nets[pins[pin]]) for pin in outputs if pin in pins}
+        elif spares.get(name, (None, None))[1] not in FLOP_CLOCKS:
             nets = {net: sorted(layout.nets[net]) for net in pins.values()}
         view[name] = (component, pins, nets)
     return view
 
 
-def compare_revisions(base, eco, failures):
+def compare_revisions(base, eco, failures, label="ECO", taken=()):
+    """Spares of a revision against those of its base. A spare in taken, which a metal-only change
+    took, keeps only its master and place, and its pins leave the nets of the others unchanged."""
     compared = set()
     for name in sorted(base):
         if name not in eco:
-            failures.append(f"{name} is missing from the ECO")
+            failures.append(f"{name} is missing from the {label}")
             continue
         (base_component, base_pins, base_nets), (eco_component, eco_pins, eco_nets) = base[name], eco[name]
         if base_component != eco_component:
             failures.append(f"{name} differs from the base: was {describe(base_component)}, "
                             f"is {describe(eco_component)}")
+        if name in taken:
+            continue
         for pin in sorted(set(base_pins) | set(eco_pins)):
             if base_pins.get(pin) != eco_pins.get(pin):
                 failures.append(f"{name}/{pin} was on {base_pins.get(pin, 'no net')}, "
                                 f"is on {eco_pins.get(pin, 'no net')}")
         for net, members in sorted(base_nets.items()):
-            if net in compared:
+            if net in compared or net not in eco_nets:
                 continue
             compared.add(net)
-            if net in eco_nets and eco_nets[net] != members:
-                change = [f"+{describe_pin(member)}" for member in eco_nets[net] if member not in members]
-                change += [f"-{describe_pin(member)}" for member in members if member not in eco_nets[net]]
+            members = [member for member in members if member[0] not in taken]
+            eco_members = [member for member in eco_nets[net] if member[0] not in taken]
+            if eco_members != members:
+                change = [f"+{describe_pin(member)}" for member in eco_members if member not in members]
+                change += [f"-{describe_pin(member)}" for member in members if member not in eco_members]
                 failures.append(f"{net} changed: {', '.join(change)}")
     for name in sorted(eco.keys() - base.keys()):
-        failures.append(f"{name} is in the ECO but not in the base")
+        failures.append(f"{name} is in the {label} but not in the base")
 
 
 def describe_pin(member):
@@ -644,7 +775,9 @@ def verdict(topic, label, failures, summary):
     return not failures
 
 
-def check_revision(label, def_path, netlist_path, lefs, plan, chains, placed):
+def check_revision(label, def_path, netlist_path, lefs, plan, chains, placed, change=None, map_path=None):
+    """Checks of one revision. With a change's map, the spares that it lists may leave their ties, and
+    with the map's path as well, the revision is held to the map; an ECO is held to its base instead."""
     sizes, directions = lefs
     layout = Layout(def_path, directions)
     netlist = read_netlist(netlist_path)
@@ -653,20 +786,29 @@ def check_revision(label, def_path, netlist_path, lefs, plan, chains, placed):
     spares = find_spares(layout, naming)
     if not spares:
         print(f"FAIL spares {label}: no spare cell in {def_path}")
-        return False, spare_view(layout, spares)
-    report_spread(label, layout, sizes, spares)
+        return False, spare_view(layout, spares), {}, set()
+    used = find_used(layout, spares) if change is not None else {}
+    reach = report_spread(label, layout, sizes, spares, used)
+    map_failures = []
+    if map_path:
+        check_map(layout, sizes, netlist, spares, used, change, map_failures)
     flop_failures = []
     flops = check_flops(layout, spares, chains, placed, flop_failures)
 
     checks = [("names", naming, f"{len(spares)} spare names follow the convention")]
+    if map_path:
+        checks.append(("map", map_failures, f"{len(used)} used spares, each listed in {map_path} with its "
+                       "master, place and connections"))
     plan_failures = []
     check_plan(layout, spares, plan, plan_failures)
     checks.append(("plan", plan_failures, f"{len(plan)} planned spares, each FIXED at its planned place "
                    "with its planned master"))
     tie_failures = []
-    check_ties(layout, spares, tie_failures)
+    taken = used.keys() & (change or {}).keys()
+    check_ties(layout, spares, tie_failures, taken)
     checks.append(("ties", tie_failures, "every spare input on its group's tie, every tie net on its own "
-                   "group's spares, no spare gate output loaded"))
+                   "group's spares, no spare gate output loaded" + (f", the {len(taken)} mapped spares left out"
+                                                                    if taken else "")))
     checks.append(("flops", flop_failures, f"{flops} spare flops on the right clock, on scan_en and in their "
                    "chains" + (", before the clock tree" if placed else ", each on a leaf of the tree")))
     netlist_failures = []
@@ -674,7 +816,7 @@ def check_revision(label, def_path, netlist_path, lefs, plan, chains, placed):
     checks.append(("netlist", netlist_failures, f"{netlist_path} connects the spares as the DEF does"))
     for topic, failures, summary in checks:
         passed &= verdict(topic, label, failures, summary)
-    return passed, spare_view(layout, spares)
+    return passed, spare_view(layout, spares, used), reach, set(used)
 
 
 def run_revision(arguments):
@@ -682,17 +824,35 @@ def run_revision(arguments):
     output = io.StringIO()
     with contextlib.redirect_stdout(output):
         try:
-            passed, view = check_revision(*arguments)
+            passed, view, reach, used = check_revision(*arguments)
         except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
             print(f"FAIL spares {arguments[0]}: {error}")
-            passed, view = False, None
-    return output.getvalue(), passed, view
+            passed, view, reach, used = False, None, {}, set()
+    return output.getvalue(), passed, view, reach, used
+
+
+def print_reach(base_label, base_reach, label, reach):
+    """Reach of the unused spares of each type before and after a change."""
+    table = [("type", f"{base_label} spares", "farthest cell (um)", f"{label} unused", "farthest cell (um)")]
+    for kind, (count, distance) in base_reach.items():
+        after, after_distance = reach.get(kind, (0, None))
+        table.append((kind, str(count), "-" if distance is None else f"{distance:.1f}", str(after),
+                      "-" if after_distance is None else f"{after_distance:.1f}"))
+    print(f"reach of the unused spares of each type, {base_label} and {label}")
+    print_table(table)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--results", default="build/saddleback")
-    parser.add_argument("--eco", help="results folder of the ECO revision, held to the base's spares")
+    parser.add_argument("--fix", help="results folder of a metal-only change on this base, whose spares are held to "
+                                      "the base's and to the change's map")
+    parser.add_argument("--eco", help="results folder of the ECO revision, held to the spares of --fix if given, "
+                                      "else of --results")
+    parser.add_argument("--map", help=f"the change's map of used spares, default: {MAP_NAME} in the results folder "
+                                      "of the change, which is --fix or else --results")
+    parser.add_argument("--base", default="build/saddleback",
+                        help="routed base whose plan and chains a change in --results keeps")
     parser.add_argument("--placed", action="store_true", help="take placed.def and placed.v, and scan_chains.txt")
     parser.add_argument("--chains", help="default: scan_chains_cts.txt in the results folder")
     parser.add_argument("--plan", help="default: spares.txt in the results folder")
@@ -705,34 +865,61 @@ def main():
     try:
         if args.eco and args.placed:
             raise CheckError("--eco compares routed layouts and takes no --placed")
+
+        # a change keeps its base's plan and chains; given as --results, it is the base of an ECO
+        if args.fix:
+            changed = args.fix
+        elif args.map or os.path.isfile(os.path.join(args.results, MAP_NAME)):
+            changed = args.results
+        else:
+            changed = None
+        map_path = args.map or (os.path.join(changed, MAP_NAME) if changed else None)
+        if changed and args.placed:
+            raise CheckError(f"{changed} is a metal-only change of a routed layout and takes no --placed")
+        change = read_map(map_path) if changed else None
+        plan_folder = args.base if changed == args.results else args.results
         lefs = read_lefs(args.lef_dir)
-        plan = read_plan(args.plan or os.path.join(args.results, "spares.txt"))
+        plan = read_plan(args.plan or os.path.join(plan_folder, "spares.txt"))
         chains = read_chains(args.chains or os.path.join(
-            args.results, "scan_chains.txt" if args.placed else "scan_chains_cts.txt"))
-        revisions = [("base", args.results)] + ([("eco", args.eco)] if args.eco else [])
+            plan_folder, "scan_chains.txt" if args.placed else "scan_chains_cts.txt"))
+        revisions = [("fix" if changed == args.results else "base", args.results)]
+        revisions += [("fix", args.fix)] if args.fix else []
+        revisions += [("eco", args.eco)] if args.eco else []
         jobs = [(label, os.path.join(folder, f"{stage}.def"), os.path.join(folder, f"{stage}.v"), lefs, plan,
-                 chains, args.placed) for label, folder in revisions]
+                 chains, args.placed, change if label in ("fix", "eco") else None, map_path if label == "fix" else None)
+                for label, folder in revisions]
         with concurrent.futures.ProcessPoolExecutor(len(jobs)) as pool:
             results = list(pool.map(run_revision, jobs))
         passed = True
-        for text, fine, _ in results:
+        for text, fine, *_ in results:
             print(text, end="")
             passed &= fine
-        if args.eco:
-            (_, _, base), (_, _, eco) = results
+
+        # each later revision against the one before it, which is its base
+        for (base_label, _), (label, _), base, later in zip(revisions, revisions[1:], results, results[1:]):
+            (_, _, base_view, base_reach, base_used), (_, _, view, reach, used) = base, later
             failures = []
-            if base is None or eco is None:
+            if base_view is None or view is None:
                 failures.append("a revision could not be read")
+                passed &= verdict("unchanged", label, failures, "")
+                continue
+            if label == "fix":
+                compare_revisions(base_view, view, failures, "fix", used)
+                summary = (f"{len(base_view) - len(used)} unused spares keep their master, place, orientation and "
+                           f"connections, and the {len(used)} used ones their master, place and orientation")
             else:
-                compare_revisions(base, eco, failures)
-            passed &= verdict("unchanged", "eco", failures, f"{len(base or [])} spares keep their master, place, "
-                              "orientation and connections")
+                compare_revisions(base_view, view, failures)
+                summary = (f"{len(base_view)} spares keep their master, place, orientation and connections"
+                           + (f", the {len(base_used)} used ones included" if base_used else ""))
+            passed &= verdict("unchanged", label, failures, summary)
+            if used != base_used and base_reach and reach:
+                print_reach(base_label, base_reach, label, reach)
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL spares: {error}")
         print("check_spares: FAIL")
         return 1
-    print(f"check_spares: {'pass' if passed else 'FAIL'} ({args.results}{' and ' + args.eco if args.eco else ''}, "
-          f"{time.time() - started:.0f} s)")
+    folders = " and ".join(folder for _, folder in revisions)
+    print(f"check_spares: {'pass' if passed else 'FAIL'} ({folders}, {time.time() - started:.0f} s)")
     return 0 if passed else 1
 
 

@@ -7,7 +7,8 @@ import re
 import subprocess
 import sys
 
-from scan_chain_view import CHAINS, SPARE_PREFIX, TraceError, check_clock, check_scan_enable, read_verilog, trace_chains
+from scan_chain_view import (CHAINS, SPARE_PREFIX, TraceError, check_clock, check_scan_enable, read_verilog, spare_mark,
+                             trace_chains, used_spare_flops)
 
 TOP = "saddleback"
 MODEL_CORNERS = {"SS": (0.63, 100.0), "TT": (0.70, 25.0), "FF": (0.77, 0.0)}
@@ -17,6 +18,7 @@ SIGNAL_LAYERS = [f"M{level}" for level in range(1, 8)]
 SUPPLY_LAYER = "M9"
 SHOWN = 5
 SCAN_HEADER = ["design", "revision", "chains", "scan_flops", "spare_flops", "scan_enable", "clock", "shift_period_ns"]
+SPARE_MARKS = ("yes", "used", "no")
 # commands and file names that an SDC view must not hold
 FILE_COMMANDS = {"source", "read_sdc", "include", "open", "exec", "load", "package", "glob",
                  "read_liberty", "read_verilog", "read_lef", "read_def", "read_db", "read_spef"}
@@ -277,9 +279,9 @@ def read_scan_view(path):
                 chains.append({"index": integer(fields[1], where), "scan_in": fields[2], "scan_out": fields[3],
                                "length": integer(fields[4], where), "out_parity": integer(fields[5], where),
                                "flops": []})
-            elif len(fields) == 6 and fields[0] == "flop" and chains and fields[5] in ("yes", "no"):
+            elif len(fields) == 6 and fields[0] == "flop" and chains and fields[5] in SPARE_MARKS:
                 chains[-1]["flops"].append((integer(fields[1], where), integer(fields[2], where), fields[3],
-                                            integer(fields[4], where), fields[5] == "yes"))
+                                            integer(fields[4], where), fields[5]))
             else:
                 raise CheckError(f"{where}: cannot read '{line.strip()[:80]}'")
     if len(header) != len(SCAN_HEADER):
@@ -292,10 +294,15 @@ def check_scan_view(faults, views, period):
     name = f"{TOP}_scan.txt"
     header, chains = read_scan_view(os.path.join(views, name))
     total = sum(len(chain["flops"]) for chain in chains)
-    spares = sum(flop[4] for chain in chains for flop in chain["flops"])
+    spares = sum(flop[4] != "no" for chain in chains for flop in chain["flops"])
+    used = sum(flop[4] == "used" for chain in chains for flop in chain["flops"])
     wanted = {"design": [TOP], "revision": [os.path.basename(os.path.normpath(views))], "chains": [str(CHAINS)],
-              "scan_flops": [str(total)], "spare_flops": [str(spares)], "scan_enable": ["scan_en", "1"],
-              "clock": ["clk", "rising"]}
+              "scan_flops": [str(total)], "spare_flops": [str(spares), "used", str(used)],
+              "scan_enable": ["scan_en", "1"], "clock": ["clk", "rising"]}
+
+    # a view written before any spare was used may give the spare count alone
+    if not used and header["spare_flops"] == [str(spares)]:
+        wanted["spare_flops"] = [str(spares)]
     for key, value in wanted.items():
         if header[key] != value:
             faults.append(f"{name}: {key} is '{' '.join(header[key])}', not '{' '.join(value)}'")
@@ -317,7 +324,7 @@ def check_scan_view(faults, views, period):
             faults.append(f"{name}: chain {index} has parity {chain['out_parity']} to its scan output")
         for position, (listed_chain, listed_position, flop, parity, spare) in enumerate(chain["flops"]):
             if (listed_chain, listed_position) != (index, position) or parity not in (0, 1) \
-                    or spare != flop.startswith(SPARE_PREFIX):
+                    or (spare != "no") != flop.startswith(SPARE_PREFIX):
                 faults.append(f"{name}: flop {position} of chain {index} ({flop}) is listed as chain {listed_chain}, "
                               f"position {listed_position}, parity {parity}, spare {spare}")
                 break
@@ -331,6 +338,19 @@ def check_scan_view(faults, views, period):
     except TraceError as error:
         faults.append(f"{TOP}.v: {error}")
         return chains
+
+    # a spare flop whose D a change took off the tie is marked used
+    used = used_spare_flops(netlist)
+    marked = [(flop[2], flop[4], spare_mark(flop[2], used)) for chain in chains for flop in chain["flops"]]
+    wrong = [(flop, mark, wanted) for flop, mark, wanted in marked if mark != wanted]
+    for flop, mark, wanted in wrong[:SHOWN]:
+        if flop in used:
+            reason = f"D on {used[flop]}, off the tie"
+        else:
+            reason = "D on a tie" if wanted == "yes" else "not a spare"
+        faults.append(f"{name}: {flop} is marked {mark}, the netlist gives {wanted} ({reason})")
+    if len(wrong) > SHOWN:
+        faults.append(f"{name}: {len(wrong) - SHOWN} more flops are marked otherwise than the netlist gives")
     for index, (chain, (_, _, flops, out_parity)) in enumerate(zip(chains, traced)):
         listed = [(flop[2], flop[3]) for flop in chain["flops"]]
         if len(listed) != len(flops):

@@ -6,11 +6,14 @@ import os
 import re
 import sys
 
+from check_spares import CheckError, read_map
+
 CHAINS = 16
 SCAN_ENABLE = "scan_en"
 CLOCK = "clk"
 SCAN_FLOP = "SDFH"
 SPARE_PREFIX = "spare_"
+TIE_CELLS = ("TIELO", "TIEHI")
 # single-input cells that a scan link may pass, from A to Y
 LINK_CELLS = ("BUF", "HB", "INV", "CKINV")
 INVERTING = ("INV", "CKINV")
@@ -343,16 +346,45 @@ def spare_count(chains):
     return sum(name.startswith(SPARE_PREFIX) for _, _, flops, _ in chains for name, _ in flops)
 
 
-def view_text(design, revision, period, chains):
+def used_spare_flops(netlist):
+    """{spare flop: net} of every spare flop whose D a change took off the tie cells."""
+    ties = {net for master, pins in netlist.cells.values() if master.startswith(TIE_CELLS)
+            for pin, net in pins.items() if pin in ("L", "H")}
+    return {name: pins["D"] for name, (master, pins) in netlist.cells.items()
+            if name.startswith(SPARE_PREFIX) and master.startswith(SCAN_FLOP) and pins.get("D")
+            and pins["D"] not in ties}
+
+
+def check_map(used, map_path):
+    """The used spare flops of the netlist against those that the change's map lists."""
+    try:
+        listed = {name for name, (_, master, *_) in read_map(map_path).items() if master.startswith(SCAN_FLOP)}
+    except CheckError as error:
+        raise TraceError(str(error)) from None
+    unlisted = sorted(used.keys() - listed)
+    if unlisted:
+        raise TraceError(f"{map_path} leaves out spare flops with D off the tie: "
+                         + ", ".join(f"{name} (D on {used[name]})" for name in unlisted[:SHOWN]))
+    tied = sorted(listed - used.keys())
+    if tied:
+        raise TraceError(f"{map_path} lists spare flops with D on a tie: {', '.join(tied[:SHOWN])}")
+
+
+def spare_mark(name, used):
+    if name in used:
+        return "used"
+    return "yes" if name.startswith(SPARE_PREFIX) else "no"
+
+
+def view_text(design, revision, period, chains, used):
     total = sum(len(flops) for _, _, flops, _ in chains)
     lines = [f"design {design}", f"revision {revision}", f"chains {len(chains)}", f"scan_flops {total}",
-             f"spare_flops {spare_count(chains)}", f"scan_enable {SCAN_ENABLE} 1", f"clock {CLOCK} rising",
-             f"shift_period_ns {period:g}"]
+             f"spare_flops {spare_count(chains)} used {len(used)}", f"scan_enable {SCAN_ENABLE} 1",
+             f"clock {CLOCK} rising", f"shift_period_ns {period:g}"]
     for chain, (scan_in, scan_out, flops, out_parity) in enumerate(chains):
         lines.append(f"chain {chain} {scan_in} {scan_out} {len(flops)} {out_parity}")
         for position, (name, parity) in enumerate(flops):
-            spare = "yes" if name.startswith(SPARE_PREFIX) else "no"
-            lines.append(f"flop {chain} {position} {name} {parity} {spare}")
+            lines.append(f"flop {chain} {position} {name} {parity} {spare_mark(name, used)}")
     return "\n".join(lines) + "\n"
 
 
@@ -361,6 +393,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the revision")
     parser.add_argument("--revision", required=True, help="name of the revision's view set")
     parser.add_argument("--sdc", nargs="+", required=True, help="shift-mode constraints")
+    parser.add_argument("--map", help="map of the spares that a metal-only change took, which must list every spare "
+                                      "flop found used")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     try:
@@ -369,7 +403,10 @@ def main():
         chains = trace_chains(netlist)
         check_scan_enable(netlist)
         check_clock(netlist)
-        text = view_text(netlist.design, args.revision, period, chains)
+        used = used_spare_flops(netlist)
+        if args.map:
+            check_map(used, args.map)
+        text = view_text(netlist.design, args.revision, period, chains, used)
     except (TraceError, OSError, ValueError) as error:
         print(f"scan_chain_view: FAIL: {error}")
         if os.path.exists(args.out):
@@ -380,7 +417,7 @@ def main():
     os.replace(args.out + ".new", args.out)
     lengths = [len(flops) for _, _, flops, _ in chains]
     print(f"scan_chain_view: {len(chains)} chains, {sum(lengths)} flops ({min(lengths)} to {max(lengths)} a chain), "
-          f"{spare_count(chains)} spares, written to {args.out}")
+          f"{spare_count(chains)} spares, {len(used)} of them used, written to {args.out}")
     return 0
 
 

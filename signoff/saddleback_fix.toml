@@ -133,3 +133,43 @@ sources.VSS = [
     ["M9", 89.660, 89.660],
 ]
 
+
+# faults planted in the change's own checks
+
+[[fault]]
+name = "base_not_release_12"
+build = "python3 tests/faults/move_component.py build/saddleback/final.def spare_g012_nand2_0 --dx 0.54"
+command = "make check_base -o build/saddleback/detail_route.odb -o build/saddleback/synth.v"
+says = "the rebuilt base differs from release 1.2's"
+needs = ["build/saddleback/final.def", "build/saddleback/final.v", "build/saddleback/final_power.v",
+         "build/saddleback/synth.v"]
+
+[[fault]]
+name = "fix_hold_aim_200"
+patch = "tests/faults/fix_hold_aim_200.patch"
+command = "make fix FIX_RESULTS=build/faults/fix -o build/saddleback/detail_route.odb -o build/saddleback/synth.v"
+says = "the change misses"
+needs = ["build/saddleback/detail_route.odb", "build/saddleback/final.def", "build/saddleback/final.v",
+         "build/saddleback/final_power.v", "build/saddleback/synth.v"]
+
+[[fault]]
+name = "map_names_wrong_spare"
+build = "python3 tests/faults/rename_map_spare.py build/saddleback_fix/fix_map.txt event_tail spare_g012_nand2_0"
+command = "python3 scripts/check_spares.py --results build/saddleback --fix build/saddleback_fix"
+says = "but not in the map"
+needs = ["build/saddleback/final.def", "build/saddleback/final.v", "build/saddleback/spares.txt",
+         "build/saddleback/scan_chains_cts.txt", "build/saddleback_fix/final.def", "build/saddleback_fix/final.v",
+         "build/saddleback_fix/fix_map.txt"]
+
+[[fault]]
+name = "scan_view_used_spare_unmarked"
+build = "python3 tests/faults/mark_scan_flop.py build/views/saddleback_fix/saddleback_scan.txt spare_g010_sdf_0 yes"
+command = "python3 scripts/check_views.py --views build/views/saddleback_fix --results build/saddleback_fix"
+says = "is marked yes, the netlist gives used"
+needs = ["build/saddleback_fix/final.def", "build/views/saddleback_fix/saddleback.gds",
+         "build/views/saddleback_fix/saddleback.lef", "build/views/saddleback_fix/saddleback.v",
+         "build/views/saddleback_fix/saddleback_power.v", "build/views/saddleback_fix/pin_order.txt",
+         "build/views/saddleback_fix/saddleback_scan.txt", "build/views/saddleback_fix/saddleback_SS.lib",
+         "build/views/saddleback_fix/saddleback_TT.lib", "build/views/saddleback_fix/saddleback_FF.lib",
+         "build/views/saddleback_fix/saddleback_SS.spef", "build/views/saddleback_fix/saddleback_FF.spef",
+         "build/views/saddleback_fix/saddleback_func.sdc", "build/views/saddleback_fix/saddleback_shift.sdc"]
