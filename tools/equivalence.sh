@@ -38,7 +38,7 @@ python3 tools/drop_ports.py "$netlist" "$work/synth_layout/inputs/layout.v" scan
 # name of the register that it takes, from the change's map.
 spare_map=()
 if [ -n "${EQUIVALENCE_SPARE_MAP:-}" ]; then
-  spare_map=(--map "$EQUIVALENCE_SPARE_MAP")
+  spare_map=(--map "$EQUIVALENCE_SPARE_MAP" --synth "$work/synth_layout/inputs/synth.v")
 fi
 python3 scripts/drop_spares.py "${spare_map[@]}" "$work/synth_layout/inputs/layout.v" "$work/synth_layout/inputs/layout.v"
 
@@ -65,7 +65,14 @@ JOB
 # the hints name the keys that their job needs, such as clock_gates: as_enables
 sed -n 's/^# the job needs //p' "$work/rtl_synth/inputs/hints/hints.lec" >> "$work/rtl_synth/job.yaml"
 
-# synthesized netlist against the placed one, register by register
+# Synthesized netlist against the placed one, register by register. After a metal change the layout
+# holds the frozen RTL's synthesis and the golden is the changed RTL's, and the two code the states
+# that no reset reaches differently in five registers of the group reader, so that comparison runs
+# from a reset with registers free.
+registers_rule="registers: paired"
+if [ -n "${EQUIVALENCE_SPARE_MAP:-}" ]; then
+  registers_rule=$'mode: replace\nreset: {rst_n: 0, s_axi_aresetn: 0}\nreset_cycles: 3'
+fi
 cat > "$work/synth_layout/job.yaml" <<JOB
 input_paths:
   - ['inputs/synth.v', 'inputs/reference.v.boxes']
@@ -73,7 +80,7 @@ input_paths:
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${quoted_libs%, }]
-registers: paired
+$registers_rule
 clock: ['clk']
 constants: {scan_en: 0}
 control_rule: off
