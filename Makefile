@@ -80,7 +80,7 @@ signoff:
 	  $(call signoff_step,signoff_fix,signoff run $(FIX_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)) ) & fixed=$$!; \
 	( lane=0; \
 	  $(call signoff_step,own_checks,$(MAKE) --no-print-directory own_checks SIM_THREADS=2) || lane=1; \
-	  $(call signoff_step,fix_checks,$(MAKE) --no-print-directory fix_equivalence) || lane=1; \
+	  $(call signoff_step,fix_checks,$(MAKE) --no-print-directory fix_equivalence fix_layers) || lane=1; \
 	  $(call signoff_step,own_checks_fix,$(MAKE) --no-print-directory own_checks_fix SIM_THREADS=2) || lane=1; \
 	  $(call signoff_step,eco_checks,$(MAKE) --no-print-directory eco_clock_tree eco_macros eco_equivalence) || lane=1; \
 	  $(call signoff_step,own_checks_eco,$(MAKE) --no-print-directory own_checks_eco SIM_THREADS=2) || lane=1; \

@@ -2,10 +2,17 @@ Integration notes
 =================
 
 Saddleback-DBF is delivered as a hard block for the decoder cores, one copy a
-core and four on the die. Two revisions are delivered. The base revision has
-the SAO pins on the east edge, and the ECO revision moves them to the east half
-of the north edge for the next top-level floorplan. Both revisions have the
-same function, the same RTL and the same clock tree.
+core and four on the die. From release 1.3 two revisions are delivered.
+``saddleback_fix`` has the SAO pins on the east edge and is release 1.2's base
+revision with a metal change that adds ``STATUS`` bit 3. ``saddleback_eco``
+moves the SAO pins to the east half of the north edge for the next top-level
+floorplan and is built on ``saddleback_fix``. Both have the same function, the
+patched RTL's, and the same clock tree. A top whose floorplan keeps SAO east
+takes ``saddleback_fix``, and one that moves it north takes
+``saddleback_eco``. ``saddleback``, release 1.2's base, stays the reference
+that the metal change is made against, and a top that holds release 1.2's
+masks of the base layers can take either revision with new masks from M1 to
+M7 and their vias only.
 
 
 Clocks and ``axi_phase``
@@ -145,12 +152,13 @@ Hand-off views
 --------------
 
 Each revision is handed off as one folder of views, made from its routed
-database. ``make views`` writes the base revision's views to
-``build/views/saddleback`` and ``make views_eco`` writes the ECO revision's to
-``build/views/saddleback_eco``, with the same file names in both. A view is
-remade only when the content of its inputs changes. ``VIEWS_RESULTS`` and
-``VIEWS_ECO_RESULTS`` name the routed results folder of each revision, which
-may be a read-only copy.
+database. ``make views_fix`` writes ``saddleback_fix``'s views to
+``build/views/saddleback_fix`` and ``make views_eco`` writes the ECO
+revision's to ``build/views/saddleback_eco``, with the same file names in
+both. ``make views`` writes release 1.2's base to ``build/views/saddleback``.
+A view is remade only when the content of its inputs changes.
+``VIEWS_RESULTS``, ``VIEWS_FIX_RESULTS`` and ``VIEWS_ECO_RESULTS`` name the
+routed results folder of each revision, which may be a read-only copy.
 
 .. list-table::
    :header-rows: 1
@@ -342,7 +350,7 @@ names are those of the netlist without escape characters.
      - ``saddleback``
    * - ``revision``
      - name
-     - ``saddleback`` or ``saddleback_eco``
+     - ``saddleback``, ``saddleback_fix`` or ``saddleback_eco``
    * - ``chains``
      - count
      - 16
@@ -351,7 +359,8 @@ names are those of the netlist without escape characters.
      - flops in all chains
    * - ``spare_flops``
      - count
-     - spare flops in all chains
+     - spare flops in all chains, then ``used`` and the number of them that a
+       metal change has taken
    * - ``scan_enable``
      - port, value
      - ``scan_en 1``, the value that selects shift
@@ -370,7 +379,8 @@ names are those of the netlist without escape characters.
      - position counts from 0 at the scan input. Parity is the number of
        inversions, modulo 2, from the scan input to the flop's SI pin, so the
        flop holds the shifted-in bit inverted when it is 1. Spare is ``yes``
-       for a spare flop and ``no`` for the others.
+       for an unused spare flop, ``used`` for a spare flop that a metal change
+       has taken as a functional register, and ``no`` for the others.
 
 The scan flops have only an inverted output (QN), so every flop inverts the
 bit that it passes on, and a link between flops can also pass inverters. A
@@ -378,9 +388,12 @@ bit that enters at ``scan_in[i]`` leaves ``scan_out[i]`` after as many clocks
 as the chain has flops, inverted when the last flop's parity and the output
 parity add to an odd number.
 
-Spare flops shift like every other flop. Their D input is tied low by the tie
-cell of their group, so in a capture cycle they load 0. A metal-only change
-that uses a spare flop comes with a new scan view.
+Spare flops shift like every other flop. An unused one has its D input tied
+low by the tie cell of its group, so in a capture cycle it loads 0. A used one
+captures its register's next state like any functional flop. In
+``saddleback_fix`` and ``saddleback_eco`` three spare flops are used
+(``spare_g010_sdf_0``, ``spare_g011_sdf_0`` and ``spare_g001_axisdf_1``), and
+their views mark them.
 
 ``make check_views`` traces the chains again in the delivered netlist
 (``saddleback.v``) and requires the same chains, order, parities and spare
@@ -503,7 +516,141 @@ the own checks of both revisions) reports the groups, the farthest cell from
 each spare type, and the clock net, leaf and chain of every spare flop, and
 fails if a spare input is driven by anything but its tie, a spare gate output
 has a load, a spare flop is off its clock or chain, or a spare differs
-between the base and the ECO revision. The I/O ECO uses no spare.
+between a revision and the one that it is built on. The I/O ECO uses no spare.
+
+The figures above are those of ``saddleback``. The metal change of release
+1.3 uses 20 spares, and the unused ones keep their places and ties. The reach
+of the remaining spares, from the spare check of ``saddleback_fix``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - type
+     - spares in ``saddleback``
+     - farthest cell (um)
+     - unused in ``saddleback_fix``
+     - farthest cell (um)
+   * - ``sdf``
+     - 86
+     - 32.5
+     - 84
+     - 43.9
+   * - ``axisdf`` (from AXI registers)
+     - 6
+     - 24.6
+     - 5
+     - 24.6
+   * - ``nand2``
+     - 172
+     - 32.5
+     - 167
+     - 37.2
+   * - ``nor2``
+     - 172
+     - 32.2
+     - 165
+     - 40.9
+   * - ``inv``
+     - 172
+     - 32.2
+     - 171
+     - 32.2
+   * - ``buf``
+     - 86
+     - 33.2
+     - 83
+     - 36.5
+   * - ``oai21``
+     - 86
+     - 33.3
+     - 85
+     - 40.9
+   * - ``aoi21``, ``ao22``, ``xor2``
+     - 86 each
+     - 31.9, 32.6, 32.6
+     - 86 each
+     - unchanged
+
+A further fix near the line store's packer or the register unit finds the
+nearest spare flop, NOR2 or OAI21 up to 44 um away, about 2 ps more at SS
+than the 32 um that the specification's fix budget derives.
+
+
+Metal change of release 1.3
+---------------------------
+
+``saddleback_fix`` is ``saddleback`` with a change in metal and vias alone:
+``STATUS`` bit 3 (spill wait, as the interface specification gives it) and a
+second driver for the enable of bank 1's lower macro. Every cell, fill cell
+and tap keeps its master and place, and the pins, pin order, ports, outline,
+clock tree and the power-only layers M8, M9, V7 and V8 are unchanged. The
+change uses these spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - place (um)
+     - spares used
+     - function
+   * - g001
+     - 44, 101
+     - AXI flop, NAND2, two NOR2, INV, OAI21
+     - sticky bit 3, its clear and its read
+   * - g015
+     - 44, 128
+     - two NOR2
+     - next state of bit 3 with the AXI reset
+   * - g009, g010, g011
+     - 212 to 262, 101
+     - two flops, three NAND2, three NOR2, BUFx4f
+     - the event in the line store and its two delay flops
+   * - g021
+     - 150, 128
+     - BUFx4f
+     - repeater of the stretched event on its way west
+   * - g039
+     - 110, 156
+     - NAND2, BUFx4f
+     - the cloned enable of bank 1's lower macro
+
+For a mask order against release 1.2's base, the layers whose shapes change
+are M1 to M7 and the cuts V1 to V6 (``make fix_layers``). Every other layer,
+the base layers included, keeps release 1.2's masks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes added
+     - shapes removed
+   * - M1, V1
+     - 89, 89
+     - 73, 73
+   * - M2, V2
+     - 363, 127
+     - 290, 83
+   * - M3, V3
+     - 333, 72
+     - 160, 4
+   * - M4, V4
+     - 237, 64
+     - 10, 0
+   * - M5, V5
+     - 194, 37
+     - 0, 0
+   * - M6, V6
+     - 99, 26
+     - 1, 0
+   * - M7
+     - 39
+     - 0
+
+The 42 nets whose wiring changes are listed in ``fix_nets.rpt``, and every
+other net keeps its wires. The timing models and the SPEF of ``saddleback_fix``
+differ from ``saddleback``'s only where those nets run: the read data of the
+register unit and the enable of bank 1, whose slew at the macros' pins falls
+from about 310 ps to 60 and 190 ps in the router's extraction.
 
 
 ECO revision
@@ -516,15 +663,15 @@ longer route from the decoder raises the input delay of the decoder inputs
 (``dec_valid``, ``dec_data``, ``dec_side``) to 455 ps. ``sao_ready`` and
 ``dec_ready`` keep 365 ps.
 
-The ECO is a script applied to the routed database of the base revision. Clock
-buffers, clock gates and their connections, the macros and every other pin
-stay as they are. At most 1,500 instances are added, resized or moved, and any
+The ECO is a script applied to the routed database of ``saddleback_fix``. Clock
+buffers, clock gates and their connections, the macros, the metal change and
+every other pin stay as they are. At most 1,500 instances are added, resized or moved, and any
 new flop would join an existing clock leaf and scan chain (the ECO adds none).
 The ECO netlist is proved
-equivalent to the frozen RTL and signed off again with the same limits and the
-new budgets, and a script shows that its clock tree matches the base's. The
-base revision ships without this change, and both revisions are delivered with
-their views. The figures of both revisions are recorded in the run records.
+equivalent to the patched RTL and signed off again with the same limits and the
+new budgets, and a script shows that its clock tree matches ``saddleback_fix``'s.
+``saddleback_fix`` ships without this change, and both revisions are delivered
+with their views. The figures of both revisions are recorded in the run records.
 
 In the ECO revision's views the LEF and the pin order place the SAO pins
 (``sao_valid``, ``sao_ready``, ``sao_data``, ``sao_tag``) on the north edge,

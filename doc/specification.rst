@@ -1196,6 +1196,36 @@ feeds both the compare and a select input, as a read-back position register
 does.
 
 
+Changes after RTL freeze
+------------------------
+
+The RTL has one change after freeze, made for release 1.3: ``STATUS`` bit 3,
+spill wait. While the spill port holds a tail off, the line store goes on with
+groups that have no tail and stops at the next group with one, which slows the
+horizontal filter and the SAO stream without any other sign. Bits 0 to 2 show
+stream and fill errors only, so software could not tell a pipeline held by a
+slow spill memory from one held by SAO. Bit 3 is set in every core cycle of
+such a stop and is sticky like the other bits, so software can see that the
+external memory did not keep up with the spill port during a picture. The
+interface specification gives its exact cycle, its clear and its resets.
+
+The change adds an event in the line store (the packer holds a group with a
+tail that must be spilled, and the spill buffer behind the port is full), two
+delay flops in the core that stretch it to two core cycles as for the other
+events, and the sticky bit in the register unit with its clear and its read.
+It is kept as a patch (``eco/spill_wait.patch``) that make applies to a copy
+of the frozen RTL and testbench, because the frozen tree rebuilds release
+1.2's base, which the change is made against in metal. The gates and flops of
+the change are spare cells of that base, so the revisions built on it,
+``saddleback_fix`` and ``saddleback_eco``, keep every base layer of release
+1.2. The same metal change gives the enable of bank 1's lower macro a driver
+of its own, a spare NAND2 beside the original, because the one NAND2x1 that
+drove both macros' ``ce_in`` gave a slew of about 310 ps at the pins in the
+router's extraction (about 400 ps in sign-off's), above what the macros'
+typical-only views state. ``eco/fix.tcl`` and the ECO document give how the
+change is built.
+
+
 Verification plan
 -----------------
 

@@ -284,16 +284,25 @@ Checks of the project
        alone, hang on a leaf of the tree, take ``scan_en``, and sit in its
        chain where ``scan_chains_cts.txt`` puts it, confirmed through its scan
        links. The DEF and the netlist must connect the spares alike. With
+       ``--fix`` it reads a metal change's map (``fix_map.txt``): every used
+       spare must be in the map with its master, place and pins, every
+       unused one must keep its cell, place, orientation and ties from the
+       base, and it reports the reach of the unused spares of each type. With
        ``--eco`` the ECO revision must keep every spare's cell, place,
-       orientation and connections.
+       orientation and connections from the revision that it is built on,
+       used spares included.
 
 ``make own_checks`` runs the first three and the spare check on the final
 layout, and CI runs them on the placed design, where the spare check leaves
 out the clock leaves. CI also runs ``make check_floorplan`` after placement.
-``make signoff`` runs the first three and the spare check on both routed
-layouts (for the ECO against the base's spares), the views check and the
-views' timing (``make check_views views_timing``), and the ECO's two
-comparisons.
+``make signoff`` runs the first three and the spare check on all three routed
+layouts (``saddleback_fix`` against the base with its map, the ECO against
+``saddleback_fix``), the views check and the views' timing of every revision
+(``make check_views views_timing``), both equivalences of the changes and the
+ECO's two comparisons. The scan shift simulation of ``saddleback_fix`` and
+the ECO shifts through the three used spare flops like any other, and the
+scan-chain view marks them ``used``, which the views check holds to the
+netlist.
 
 
 Equivalence of the layout
@@ -315,6 +324,23 @@ full netlist. The proof leaves out the spares themselves and the scan paths,
 which the scan shift simulation and the spare check cover. The sign-off
 command's own equivalence check reads the full netlist and passes with the
 spares in place.
+
+After the metal change, ``make fix_equivalence`` and ``make
+eco_equivalence`` prove ``saddleback_fix``'s and the ECO's netlists against
+the patched RTL. The first step compares the patched RTL with its synthesis.
+In the second, the compared copy keeps the 20 spares that the change used and
+names each of the three used spare flops after the register that its role in
+the map gives (``event_delay1[3]``, ``event_delay2[3]`` and
+``u_regs/status[3]``), and it leaves out only the unused spares, as above. The
+layout holds the frozen RTL's synthesis with the change, while the golden is
+the patched RTL's synthesis, and the two code the states that no reset
+reaches of five registers of the group reader (``remaining[4:0]``) in
+different ways, so a comparison register by register finds them different in
+a state that no reset leads to. That step therefore runs from a reset of
+three core cycles on both domains with registers free, and passes; its pass
+claims less than a paired one. The sign-off command's equivalence, which
+pairs registers from matching start states, passes on both netlists with all
+24,937 registers proved.
 
 
 Coverage and mutants
@@ -572,7 +598,7 @@ Faults in the project's checks
 ------------------------------
 
 Each of the project's own checks is seen to fail once on a bad input. The
-faults are ``[[fault]]`` entries of the two sign-off configurations, which the
+faults are ``[[fault]]`` entries of the three sign-off configurations, which the
 sign-off command's ``faults`` check plants in a copy of the project and its
 build. It first runs the check on a clean copy, which must pass, and then on a
 damaged copy, which must fail and print the line given. The damage is made by
@@ -657,6 +683,23 @@ DEF, and it fails on a macro that is missing from either.
      - the first spare moved 0.54 um east in the ECO's final DEF
      - ``... differs from the base ...``
      - every ECO run
+   * - base checksums
+     - an unused spare NAND2 moved 0.54 um east in the rebuilt base's DEF
+     - ``the rebuilt base differs from release 1.2's, which the change starts
+       from``
+     - every ``saddleback_fix`` run
+   * - aims of the metal change
+     - the change's hold aim patched to 200 ps
+     - ``the change misses: ...``
+     - every ``saddleback_fix`` run
+   * - spare check of the metal change
+     - the map's ``event_tail`` row naming an unused spare
+     - ``spare_g010_nand2_0 is used (A, B, Y connected) but not in the map``
+     - every ``saddleback_fix`` run
+   * - scan-chain view of the metal change
+     - the used spare flop ``spare_g010_sdf_0`` marked ``yes`` in the view
+     - ``... is marked yes, the netlist gives used ...``
+     - every ``saddleback_fix`` run
 
 No fault is kept for release runs only. In release 1.1 the six base faults
 took 296 s and the four ECO faults 156 s with ``--only faults -j 4``. The budget fault is the

@@ -105,3 +105,9 @@ fix_equivalence: $(F)/equivalence.pass
 # the change keeps the base's scan chains
 own_checks_fix:
 	$(call own_checks_run,--chains $(R)/scan_chains_cts.txt,fix,$(F),--results $(R) --fix $(F))
+
+# the layers and cut layers whose shapes the change alters, for the mask order
+.PHONY: fix_layers
+fix_layers: $(R)/final.def $(F)/final.def
+	@mkdir -p $(F)/reports
+	python3 scripts/metal_layers.py $(R)/final.def $(F)/final.def --out $(F)/reports/fix_layers.rpt
