@@ -4,6 +4,7 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 SIGNOFF_CONFIG ?= signoff/saddleback.toml
 SIGNOFF_EARLY_OUT ?= build/signoff/saddleback.early
 LAYOUT_PICTURE ?= doc/layout.png
+LAYOUT_PICTURE_RESULTS ?= build/saddleback_fix
 
 R := $(DESIGN_RESULTS)
 FLOW_COMMON = flow/settings.tcl flow/checks.tcl flow/libraries.tcl constraints/func.sdc
@@ -133,7 +134,8 @@ skew_read: $(R)/detail_route.odb
 	done
 
 layout_picture:
-	$(PICTURE_RUN) --def $(R)/final.def --out $(LAYOUT_PICTURE)
+	$(PICTURE_RUN) --def $(LAYOUT_PICTURE_RESULTS)/final.def \
+	  $(if $(wildcard $(LAYOUT_PICTURE_RESULTS)/fix_map.txt),--used $(LAYOUT_PICTURE_RESULTS)/fix_map.txt) --out $(LAYOUT_PICTURE)
 
 # the ECO's SAO pins on the north edge and the output stage below them
 .PHONY: eco_picture

@@ -17,6 +17,7 @@ UNITS = [
 ]
 OTHER = ("clock tree and top", "#9a9a9a")
 SPARE = ("spare cell (enlarged)", "#000000")
+USED_SPARE = ("spare cell used by the metal change (enlarged)", "#ff00c8")
 MACRO = ("SRAM macro", "#e4e4e4", "#303030")
 PORT_UNITS = [("dec_", "u_input"), ("sao_", "u_output"), ("spill_", "u_line_store"),
               ("fill_", "u_line_store"), ("s_axi_", "u_regs")]
@@ -138,7 +139,14 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=1300)
     parser.add_argument("--around", help="zoom to the pins whose names start with this")
+    parser.add_argument("--used", help="map of a metal change, whose spares are drawn in a colour of their own")
     args = parser.parse_args()
+    used = set()
+    if args.used:
+        rows = [line.split() for line in open(args.used).read().splitlines()[1:] if line.strip()]
+        used = {row[1] for row in rows}
+        if not used:
+            raise SystemExit(f"{args.used}: no spare in the map")
 
     sizes, blocks = read_sizes(args.lef)
     dbu, die, components, pins, nets = read_def(args.def_file)
@@ -155,6 +163,7 @@ def main():
     pin_layers.update({prefix: layout.layer(30 + index, 0) for index, (prefix, _, _) in enumerate(UNITS)})
     text_layer = layout.layer(40, 0)
     spare_layer = layout.layer(24, 0)
+    used_layer = layout.layer(25, 0)
 
     # cells and macros
     for name, (master, x, y, orient) in components.items():
@@ -166,6 +175,8 @@ def main():
         box = db.Box(x, y, x + round(width * dbu), y + round(height * dbu))
         if master in blocks:
             top.shapes(macro_layer).insert(box)
+        elif name in used:
+            top.shapes(used_layer).insert(box.enlarged(3 * dbu, 3 * dbu))
         elif name.startswith("spare_"):
             top.shapes(spare_layer).insert(box.enlarged(dbu, dbu))
         else:
@@ -202,7 +213,10 @@ def main():
     text_height = round(area.height() * 0.035)
     legend_x = area.right + text_height
     entries = [(layers[prefix], label) for prefix, label, _ in UNITS]
-    entries += [(other_layer, OTHER[0]), (spare_layer, SPARE[0]), (macro_layer, MACRO[0])]
+    entries += [(other_layer, OTHER[0]), (spare_layer, SPARE[0])]
+    if used:
+        entries.append((used_layer, USED_SPARE[0]))
+    entries.append((macro_layer, MACRO[0]))
     generator = db.TextGenerator.default_generator()
     scale = text_height * layout.dbu / generator.dheight()
     longest = 0
@@ -233,6 +247,7 @@ def main():
     for prefix, _, colour in UNITS:
         show(pin_layers[prefix], colour)
     show(pin_layers[None], "#000000")
+    show(used_layer, USED_SPARE[1])
     show(spare_layer, SPARE[1])
     show(text_layer, "#000000")
     show(die_layer, "#000000", pattern=1)
