@@ -128,3 +128,110 @@ static drop, scaled with the macro rows at full load, at 2.3 to 2.95%. Two
 budgets hold with little margin and are watched: the arbiter's path to the
 macro enables (720 to 800 ps of 882 ps with hold buffers) and the static drop
 under the macro rows. Their measured values are recorded in the run records.
+
+
+Spare cells (release 1.2)
+-------------------------
+
+The plan for the spare cells was checked against the project as released in
+1.1, hunting faults between the flow, the checks and a later metal-only
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 30 26
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The equivalence pairs registers one to one, so a spare flop, which has
+       no partner in the synthesized netlist, fails the proof of the placed,
+       routed and ECO netlists.
+     - high
+     - The compared copy leaves the spares out once nothing functional reads
+       them, and the documents say what the proof leaves out.
+     - Equivalence in CI and of the ECO.
+   * - A spare flop cannot join a clock leaf before global placement: leaves
+       exist only after the tree, and a leaf behind a unit's clock gate
+       clocks only while that unit is enabled.
+     - high
+     - Spare flops are connected before placement to the ungated core clock
+       or to the AXI clock gate's output, so that the tree builds leaves with
+       them.
+     - The spare check's clock and leaf report.
+   * - Mirroring a transpose macro about its horizontal axis in place puts
+       every M4 pin half a track off, and the floorplan check misread the pin
+       side of FS and S.
+     - medium
+     - A flipped macro moves by whole rows, and the floorplan check reads FS
+       and S.
+     - The floorplan check and the detailed route.
+   * - Tying every spare input ties scan enable and scan input too, so a
+       spare flop loads its tied D in shift and breaks its chain.
+     - high
+     - Only D and gate inputs are tied, scan enable goes to ``scan_en`` and
+       scan input to the stitching, and each group has its own fixed tie.
+     - The scan shift simulation and the spare check.
+   * - The outline leaves about 580 um2 between release 1.1's 55.7% and
+       56.5%, which spares, ties, new hold cells and any growth from the flip
+       must share.
+     - medium
+     - Counts and pitch derived within that area, utilization reported.
+     - The target check on the routed layouts.
+
+
+Metal change (release 1.3)
+--------------------------
+
+The plan for the metal change and the I/O ECO on it was checked against the
+project as released in 1.2 and the specification's rule for an ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 30 26
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - A checksum of the rebuilt base's GDS differs on every build, because
+       the GDS writer stamps the time, so a release run would stop at the
+       comparison.
+     - high
+     - Checksums of the routed DEF and the netlists only; the GDS is checked
+       through the DEF that it is streamed from.
+     - ``make check_base`` on a clean clone, and its fault.
+   * - The I/O ECO repairs every path under its 70 ps aim and mends every
+       net over 288 ps, so new paths of the change between +50 and +70 ps
+       would be resized or buffered, count against the 1,500 bound and fail
+       the spare check's comparison.
+     - high
+     - The change's cells and nets are marked so that no repair touches
+       them, and the ECO checks at its end that every marked cell and net is
+       as it found it.
+     - The ECO's change report and marks check, and the spare check of the
+       ECO.
+   * - Routing the change in a session read from DEF drops every mark, so
+       the ECO's limits round would repair bank 1's enable and could resize
+       used spares.
+     - medium
+     - The change is routed from the database, and its stage sets the base
+       flow's marks again by the same queries and marks the change's cells
+       and nets.
+     - The ECO's change report and the control-pin read.
+   * - A cloned enable driver on a short net takes away the delay on which
+       the bank 1 macro pin's hold at FF leans, and the control nets and a
+       metal-only change allow no hold cell.
+     - medium
+     - Hold at both pins is timed before and after the change, and the stage
+       fails under +15 ps.
+     - The change's timing report and sign-off's hold at FF.
+   * - Editing ``rtl/`` and ``tb/`` in place breaks the specification's ECO
+       rule and the testbench lock, and building the base from an older
+       commit fails in a clone without that commit's fixes.
+     - high
+     - The frozen tree stays at release 1.2, the change is a patch applied
+       to a copy under ``build/``, and a new level has its own locked
+       limits.
+     - The lock check and the release run from a clean clone.
