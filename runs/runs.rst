@@ -373,3 +373,25 @@ estimated. Area is the placed standard-cell and macro area.
      - 0
      - 40,698
      - ``015_release.rst``
+   * - 36
+     - 2a4879d
+     - metal change of ``saddleback_fix`` on the routed base, with sign-off's
+       frozen, equivalence, slack, electrical and clock checks alone
+     - +83.4
+     - 0
+     - +16.7 (FF)
+     - 0
+     - 0
+     - 40,661
+     - ``016_metal_change.rst``
+   * - 37
+     - 04f5be9
+     - I/O ECO on release 1.2's base with its setup repair held to the port
+       paths, sign-off's slack and electrical checks alone
+     - +83.4
+     - 0
+     - +16.6 (FF)
+     - 0
+     - 0
+     - n/a
+     - ``017_eco_changes.rst``
