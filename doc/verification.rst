@@ -171,6 +171,129 @@ order:
 parts alone for debugging.
 
 
+STATUS bit 3 in the changed revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``saddleback_fix`` and ``saddleback_eco`` run the testbench of the patched
+copy (``eco/spill_wait.patch``), which adds the checks of ``STATUS`` bit 3 to
+the spill run, so the run list keeps its twelve entries. The line store's
+stop cannot be seen at the ports, so the testbench takes as the sign of a stop
+a pipeline that has moved at neither data port for 200 cycles while SAO is
+always ready and the spill port holds a tail off. A monitor records every edge
+at which ``spill_valid`` is high and ``spill_ready`` low (a held edge), every
+write of 1 to bit 3 and every AXI reset edge. Bit 3 may read 1 only after a
+held edge later than 8 core cycles before the last such clear, which covers an
+event raised in the first cycle after ``spill_ready`` rises and the two
+``clk_axi`` cycles between an event and its bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 38 28
+
+   * - step of the spill run
+     - check
+     - fails on
+   * - bit 3 cleared before ``spill_hold``
+     - ``STATUS`` 0
+     - a bit set without a stop
+   * - after ``spill_hold`` (two tails past the 514 that the queue holds)
+     - ``STATUS`` 0, since the two tails fill the port and its buffer and
+       no third one stops the line store
+     - an event without the buffer term
+   * - spill case with the port held from the start
+     - 0 at every read before the first held edge, ``0x8`` once the pipeline
+       has stopped
+     - a bit set before a held edge, a bit never set
+   * - a clear during that stop, read 0 to 3 ``clk_axi`` edges later
+     - every read gives ``0x8``
+     - a clear that wins over the event
+   * - the port released
+     - a clear taken 10 cycles after the last held edge reads back 0
+     - a clear that is ignored
+   * - the rest of the case with the port always ready
+     - ``STATUS`` 0 after 254 spills
+     - an event without a held port
+   * - spill case ready for 32 spills, then held
+     - 0, then ``0x8`` once the pipeline has stopped
+     - an event without a held port, a bit never set
+   * - core reset during that stop, 30 tails outside
+     - ``0x8`` during the reset, in the first ``clk_axi`` cycle after it and
+       after a write of 0
+     - a bit cleared by the core reset, a bit that is not sticky
+   * - AXI reset in mid-traffic
+     - ``STATUS`` 0 read in the first ``clk_axi`` cycle after it
+     - a bit kept through the AXI reset
+
+The one existing expectation that changes is that bit 3 reads 0. Every check
+of a whole ``STATUS`` value goes through the task ``expect_register``, which
+gains three lines and a comment after line 633 of the frozen testbench: it
+accepts bit 3 at 1 where the monitor allows it and compares it as 0
+otherwise. That acts only where the spill port has held a tail off, in the
+spill run (80% and 0% ``spill_ready``) and in the backpressure run with the
+spill case (50%), where the specification cannot predict the bit because a
+stop depends on when tails reach the packer: the checks at lines 1368, 1372,
+1381, 1384 and 1409 of the frozen testbench, and 1611 in the spill case. Line
+1409 is now followed by an exact check. The checks at lines 1155, 1185, 1193,
+1247, 1300, 1451, 1459, 1461, 1463, 1465, 1482, 1552, 1611 (basic case),
+1629, 1874, 1885, 1887 and 2071 run with no tail held off, so they still
+require bit 3 at 0, which checks that the bit is never set with
+``spill_ready`` high. No check was removed. The spill run grows from 121,430
+to 154,876 cycles.
+
+On the frozen RTL, where bit 3 reads 0, the same testbench fails the spill
+run with 13 errors and passes the other eleven, for example::
+
+   error: spill wait, port held from the start, line store stopped: STATUS reads 0x00000000, expected 0x00000008 (cycle 62373)
+
+The checks that expect 0 cannot fail on the frozen RTL. They were seen to fail
+on single changes made by hand to a copy of the patched RTL, with the spill run
+alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - errors
+     - first failing check
+   * - bit 3 left out of the clear
+     - 4
+     - after a clear once the stop had ended
+   * - event without the spill buffer term
+     - 5
+     - after the port held two tails past the queue
+   * - bit 3 not sticky
+     - 3
+     - during a core reset
+   * - clear wins over the event
+     - 1
+     - read 2 cycles after a clear during the stop
+   * - bit 3 kept through the AXI reset
+     - 2
+     - read in the first ``clk_axi`` cycle after an AXI reset
+   * - event pulse not stretched
+     - 0
+     - survives
+   * - event one core cycle later
+     - 0
+     - survives
+
+The last two cannot be seen at the ports: a pulse that is not stretched loses
+only an event of one core cycle, whose length the ports do not show, and one
+more core cycle stays within the two ``clk_axi`` cycles that the
+specification allows. Both are listed as weaknesses. The start of a stop is
+bounded only by the stalled pipeline, so the latency from an event to its bit
+is checked at the end of the stop, where the clear 10 cycles after the last
+held edge must take effect.
+
+With the patched testbench on the patched RTL (sign-off's bench, coverage and
+mutants, default draw), lines are 99.2% and branches 99.0% covered, as with
+the frozen testbench, and 28 of 30 mutants and 19 of 20 control mutants are
+caught. No drawn mutant falls on a line that the change adds, and the three
+survivors (``sb_chroma_line.sv`` line 85, ``sb_info_fifo.sv`` line 62 and
+``sb_line_store.sv`` line 343) lie in older logic. The reference model does
+not model the registers, so it needs no change.
+
+
 Test cases
 ----------
 
