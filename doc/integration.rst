@@ -444,11 +444,11 @@ The block keeps its own hold margin. Its layout repairs hold to 20 ps at
 every corner, and a last round for slew limits on the routed wires may take a
 few paths under that. Sign-off holds both revisions to at least 15 ps at SS
 and FF in both modes (a goal of each sign-off configuration). The recorded
-sign-off runs of release 1.2 (runs 32 and 33) read +16.7 ps at FF and +50.2 ps
-at SS in the base and +18.0 ps and +51.3 ps in the ECO revision, and the
-views' timing read of the delivered netlist and parasitics gives +17.8 ps at
-FF and +56.2 ps at SS in the base and +19.6 ps and +55.6 ps in the ECO
-revision. A top that times the block flat, with its own clock arrivals and
+sign-off runs of release 1.3 (runs 39 and 40) read +16.7 ps at FF and +50.1 ps
+at SS in ``saddleback_fix`` and +16.6 ps and +50.5 ps in the ECO
+revision, and the views' timing read of the delivered netlist and parasitics
+gives +17.8 ps at FF and +56.1 ps at SS in ``saddleback_fix`` and +17.7 ps and
++55.7 ps in the ECO revision. A top that times the block flat, with its own clock arrivals and
 parasitics, can read hold inside the block a few picoseconds worse than the
 block's own run, and the margin above zero leaves room for that. The top
 need not repair hold inside the block, and the timing models hide paths

@@ -395,3 +395,33 @@ estimated. Area is the placed standard-cell and macro area.
      - 0
      - n/a
      - ``017_eco_changes.rst``
+   * - 38
+     - 94a9d6e
+     - whole sign-off of ``saddleback``, recorded
+     - +83.4
+     - 0
+     - +16.7 (FF)
+     - 0
+     - 0
+     - 40,661
+     - ``018_release.rst``
+   * - 39
+     - 94a9d6e
+     - whole sign-off of ``saddleback_fix`` beside run 38, recorded
+     - +83.4
+     - 0
+     - +16.7 (FF)
+     - 0
+     - 0
+     - 40,661
+     - ``018_release.rst``
+   * - 40
+     - 94a9d6e
+     - whole sign-off of ``saddleback_eco`` after run 38, recorded
+     - +83.4
+     - 0
+     - +16.6 (FF)
+     - 0
+     - 0
+     - 40,701
+     - ``018_release.rst``

@@ -17,16 +17,31 @@ saddleback,wire_length_um,1.02683e+06
 saddleback_eco,bench_ctb_cycles,398
 saddleback_eco,bench_workload_end_ns,23176
 saddleback_eco,bench_workload_start_ns,29
-saddleback_eco,cell_area_um2,15271.9
+saddleback_eco,cell_area_um2,15275
 saddleback_eco,core_area_um2,45644.5
 saddleback_eco,die_area_um2,75557.5
-saddleback_eco,eco_cells,1125
+saddleback_eco,eco_cells,684
 saddleback_eco,excepted_endpoints,0
 saddleback_eco,exceptions,2
-saddleback_eco,hold_slack_ns,0.017965
+saddleback_eco,hold_slack_ns,0.016602
 saddleback_eco,period_ns,0.909
-saddleback_eco,power_mw,159.236
-saddleback_eco,setup_slack_ns,0.076798
-saddleback_eco,synth_cells,73204
-saddleback_eco,timed_endpoints,105644
-saddleback_eco,wire_length_um,1.04407e+06
+saddleback_eco,power_mw,159.258
+saddleback_eco,setup_slack_ns,0.083418
+saddleback_eco,synth_cells,73273
+saddleback_eco,timed_endpoints,105650
+saddleback_eco,wire_length_um,1.04472e+06
+saddleback_fix,bench_ctb_cycles,398
+saddleback_fix,bench_workload_end_ns,23176
+saddleback_fix,bench_workload_start_ns,29
+saddleback_fix,cell_area_um2,15235
+saddleback_fix,core_area_um2,45644.5
+saddleback_fix,die_area_um2,75557.5
+saddleback_fix,excepted_endpoints,0
+saddleback_fix,exceptions,2
+saddleback_fix,hold_slack_ns,0.016737
+saddleback_fix,period_ns,0.909
+saddleback_fix,power_mw,158.859
+saddleback_fix,setup_slack_ns,0.083418
+saddleback_fix,synth_cells,73273
+saddleback_fix,timed_endpoints,105650
+saddleback_fix,wire_length_um,1.02744e+06
