@@ -1,5 +1,5 @@
 Where the I/O ECO's changes lie
-==============================
+===============================
 
 Release 1.2's ECO changed 1,125 cells (264 added, 660 resized, 201 moved),
 against 429 in release 1.1, within the specification's 1,500. The ECO was run
