@@ -105,5 +105,49 @@ none of the 30 drawn mutants falls on the change.
 Release run
 -----------
 
-The release run of the release commit from a clean clone beside the lock is
-recorded here once it has ended.
+Runs 41, 42 and 43 are the release run: a fresh clone of commit 8731623
+placed beside the specification's lock, with an empty ``build`` folder and an
+empty home, ran ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_THREADS=7``. It
+built the three levels to GDS with their views, then ran the base's whole
+sign-off followed by the ECO's in one lane, ``saddleback_fix``'s from ten
+minutes after the base's in a second, and the own checks beside them. make
+ended with exit 0 after 7,660 s::
+
+   SIGNOFF PASS saddleback: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS saddleback_fix: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS saddleback_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - runs 41 to 43 (s)
+   * - three layouts from an empty build folder, GDS and views
+     - 367
+   * - own checks, base
+     - 21
+   * - ``saddleback_fix``'s equivalence and layers, and its own checks
+     - 181 and 30
+   * - ECO's comparisons and equivalence, and its own checks
+     - 188 and 36
+   * - views check and views' timing, three revisions
+     - 68 and 518
+   * - whole sign-off, ``saddleback`` (seven threads)
+     - 4,080
+   * - whole sign-off, ``saddleback_fix``, from ten minutes after the base's
+     - 4,114
+   * - whole sign-off, ``saddleback_eco``, after the base's
+     - 3,212
+   * - whole ``make signoff``
+     - 7,660
+
+The lock check found every locked file present and unchanged, and
+``signoff/pending`` was empty. The record check compared the figures of each
+level with ``runs/signoff.csv`` of runs 38, 39 and 40. The planted faults were
+caught in every level, and ``saddleback_fix``'s frozen check judged its base
+layers against release 1.2's routed base, rebuilt in the clone and checked
+against ``eco/base_checksums.txt``.
+
+Not run in the release run: the protocol models (``make model``), the unit
+testbenches, the further mutant draws and ``make mutant-proofs``, which run
+outside ``make signoff``, ``make paths`` and ``make skew_read``.

@@ -425,3 +425,33 @@ estimated. Area is the placed standard-cell and macro area.
      - 0
      - 40,701
      - ``018_release.rst``
+   * - 41
+     - 8731623
+     - release run of ``saddleback`` from a clean clone beside the lock
+     - +83.4
+     - 0
+     - +16.7 (FF)
+     - 0
+     - 0
+     - 40,661
+     - ``018_release.rst``
+   * - 42
+     - 8731623
+     - release run of ``saddleback_fix`` beside run 41
+     - +83.4
+     - 0
+     - +16.7 (FF)
+     - 0
+     - 0
+     - 40,661
+     - ``018_release.rst``
+   * - 43
+     - 8731623
+     - release run of ``saddleback_eco`` after run 41
+     - +83.4
+     - 0
+     - +16.6 (FF)
+     - 0
+     - 0
+     - 40,701
+     - ``018_release.rst``
