@@ -6,7 +6,8 @@ export SIM_THREADS
 own_checks_run = @status=0; \
 	python3 scripts/scan_shift_sim.py --results $(or $(3),$(R)) $(1) --out $(OWN_CHECKS_OUT)/$(2)/scan || status=1; \
 	python3 scripts/xprop_sim.py --results $(or $(3),$(R)) $(filter --placed,$(1)) --out $(OWN_CHECKS_OUT)/$(2)/xprop || status=1; \
-	python3 scripts/check_targets.py --results $(or $(3),$(R)) $(filter --placed,$(1)) || status=1; \
+	python3 scripts/check_targets.py --results $(or $(3),$(R)) $(filter --placed,$(1)) \
+	  $(if $(FLOW_SETTINGS),--settings flow/settings.tcl $(FLOW_SETTINGS)) || status=1; \
 	python3 scripts/check_spares.py $(or $(4),$(if $(3),--results $(ECO_BASE) --eco $(3),--results $(R) $(filter --placed,$(1)))) \
 	  || status=1; \
 	exit $$status

@@ -1,13 +1,17 @@
 DESIGN_TOP ?= saddleback
 DESIGN_RESULTS ?= build/saddleback
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# A speed grade lays out other RTL under its own functional constraints and settings file.
+SYNTH_RTL_FILES ?= $(RTL_FILES)
+FLOW_SDC ?= constraints/func.sdc
+FLOW_SETTINGS ?=
 SIGNOFF_CONFIG ?= signoff/saddleback.toml
 SIGNOFF_EARLY_OUT ?= build/signoff/saddleback.early
 LAYOUT_PICTURE ?= doc/layout.png
 LAYOUT_PICTURE_RESULTS ?= build/saddleback_fix
 
 R := $(DESIGN_RESULTS)
-FLOW_COMMON = flow/settings.tcl flow/checks.tcl flow/libraries.tcl constraints/func.sdc
+FLOW_COMMON = flow/settings.tcl $(FLOW_SETTINGS) flow/checks.tcl flow/libraries.tcl $(FLOW_SDC)
 LAYOUT_STAGES = floorplan power_grid taps scan_swap spares global_place detail_place cts global_route detail_route
 SRAM_MASTERS = fakeram_256x128 fakeram7_256x32 fakeram_256x64
 CELL_VTS = R L SL
@@ -22,7 +26,7 @@ timed = @mkdir -p $(R)/logs $(R)/reports && start=$$(date +%s) && \
 	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(R)/stage_times.txt
 
 layout_stage = RESULTS_DIR=$(R) REPORTS_DIR=$(R)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_THREADS=$(FLOW_THREADS) $(LAYOUT_HOOKS) $(LAYOUT_RUN) flow/$(1).tcl
+	FLOW_THREADS=$(FLOW_THREADS) $(if $(FLOW_SETTINGS),FLOW_SETTINGS=$(FLOW_SETTINGS) )$(LAYOUT_HOOKS) $(LAYOUT_RUN) flow/$(1).tcl
 
 .PHONY: synth synth_units floorplan power_grid taps scan_swap spares global_place detail_place placed equivalence \
 	early_signoff check_floorplan skew_read layout_picture ci_flow cts global_route detail_route routed gds layout FORCE
@@ -32,11 +36,11 @@ $(LAYOUT_STAGES): %: $(R)/%.odb
 placed: $(R)/detail_place.odb
 
 # synthesis
-$(R)/synth.stamp: $(RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
-	$(call content_stamp,$(SYNTH_RUN) $(DESIGN_TOP) $(RTL_FILES))
+$(R)/synth.stamp: $(SYNTH_RTL_FILES) tools/synth.tcl $(FLOW_SDC) FORCE
+	$(call content_stamp,$(SYNTH_RUN) $(DESIGN_TOP) $(SYNTH_RTL_FILES))
 
 $(R)/synth.v: $(R)/synth.stamp
-	$(call timed,synth,$(SYNTH_RUN) $(R) $(DESIGN_TOP) constraints/func.sdc $(RTL_FILES))
+	$(call timed,synth,$(SYNTH_RUN) $(R) $(DESIGN_TOP) $(FLOW_SDC) $(SYNTH_RTL_FILES))
 
 # cells by unit, for the size table of the specification
 synth_units:
@@ -101,11 +105,11 @@ gds: $(R)/final.gds
 layout: $(R)/final.def $(R)/final.gds
 
 # equivalence of the placed netlist with the RTL, scan held off
-$(R)/equivalence.stamp: $(R)/placed.v $(RTL_FILES) tools/equivalence.sh scripts/drop_spares.py FORCE
+$(R)/equivalence.stamp: $(R)/placed.v $(SYNTH_RTL_FILES) tools/equivalence.sh scripts/drop_spares.py FORCE
 	$(call content_stamp,$(EQUIVALENCE_RUN))
 
 $(R)/equivalence.pass: $(R)/equivalence.stamp
-	$(call timed,equivalence,$(EQUIVALENCE_RUN) $(R) $(DESIGN_TOP) $(R)/placed.v $(RTL_FILES))
+	$(call timed,equivalence,$(EQUIVALENCE_RUN) $(R) $(DESIGN_TOP) $(R)/placed.v $(SYNTH_RTL_FILES))
 	@touch $@
 
 equivalence: $(R)/equivalence.pass
@@ -116,7 +120,7 @@ early_signoff: $(R)/placed.def
 	@grep -h "^SIGNOFF" $(R)/logs/early_signoff.log
 
 check_floorplan: $(R)/placed.def
-	python3 scripts/check_floorplan.py --results $(R) --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --results $(R) --settings flow/settings.tcl $(FLOW_SETTINGS)
 
 # Pictures are drawn from the routed DEF as it stands, so that asking for one never remakes a
 # layout. Cells are coloured by unit and the routing is left out.

@@ -115,3 +115,6 @@ set global_route_adjustment 0.3
 set route_setup_limit 20
 set antenna_margin 10
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# A speed grade's settings file, named by the environment, is read over these.
+if {[info exists ::env(FLOW_SETTINGS)]} { source $::env(FLOW_SETTINGS) }

@@ -34,19 +34,25 @@ class CheckError(Exception):
     pass
 
 
-def read_settings(path):
-    if not os.path.isfile(path):
-        raise CheckError(f"no settings file {path}")
+# the settings file's last line reads a speed grade's own settings, which the checks are given in turn
+SETTINGS_HOOK = re.compile(r"^if \{\[info exists ::env\(FLOW_SETTINGS\)\]\} \{ source \$::env\(FLOW_SETTINGS\) \}$")
+
+
+def read_settings(paths):
+    """The flow's settings, each later file read over the ones before it."""
     settings = {}
-    for number, line in enumerate(open(path), 1):
-        line = line.strip()
-        if not line or line.startswith("#"):
-            continue
-        match = re.match(r"set\s+(\w+)\s+(.+)$", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
-        elif not re.match(r"set_thread_count\s", line):
-            raise CheckError(f"{path}:{number}: cannot read '{line}'")
+    for path in paths:
+        if not os.path.isfile(path):
+            raise CheckError(f"no settings file {path}")
+        for number, line in enumerate(open(path), 1):
+            line = line.strip()
+            if not line or line.startswith("#") or SETTINGS_HOOK.match(line):
+                continue
+            match = re.match(r"set\s+(\w+)\s+(.+)$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip()
+            elif not re.match(r"set_thread_count\s", line):
+                raise CheckError(f"{path}:{number}: cannot read '{line}'")
     return settings
 
 
@@ -510,7 +516,7 @@ def check(results, settings_path, lef_dir):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--results", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+", help="the flow's settings, then any speed grade's")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     args = parser.parse_args()
     try:

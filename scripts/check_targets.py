@@ -32,19 +32,25 @@ def need(path):
     return path
 
 
-def read_settings(path):
+# the settings file's last line reads a speed grade's own settings, which the checks are given in turn
+SETTINGS_HOOK = re.compile(r"^if \{\[info exists ::env\(FLOW_SETTINGS\)\]\} \{ source \$::env\(FLOW_SETTINGS\) \}$")
+
+
+def read_settings(paths):
+    """The flow's settings, each later file read over the ones before it."""
     settings = {}
-    for number, line in enumerate(open(need(path)), 1):
-        line = line.strip()
-        if not line or line.startswith("#") or line.startswith("set_thread_count"):
-            continue
-        match = re.match(r"set\s+(\w+)\s+(.+)$", line)
-        if not match:
-            raise CheckError(f"{path}:{number}: cannot read '{line}'")
-        settings[match.group(1)] = match.group(2).strip()
+    for path in paths:
+        for number, line in enumerate(open(need(path)), 1):
+            line = line.strip()
+            if not line or line.startswith("#") or line.startswith("set_thread_count") or SETTINGS_HOOK.match(line):
+                continue
+            match = re.match(r"set\s+(\w+)\s+(.+)$", line)
+            if not match:
+                raise CheckError(f"{path}:{number}: cannot read '{line}'")
+            settings[match.group(1)] = match.group(2).strip()
     for name in ("core_margin", "signal_layers"):
         if name not in settings:
-            raise CheckError(f"{path} does not set {name}")
+            raise CheckError(f"{' and '.join(paths)} do not set {name}")
     return settings
 
 
@@ -196,6 +202,9 @@ def check(layout, netlist, settings_path, lef_dir, placed):
     # cells still grow through the clock tree and routing, so a placed design is held to the upper bound only
     low = 0.0 if placed else UTILIZATION - UTILIZATION_BAND
     high = UTILIZATION + UTILIZATION_BAND
+    # a speed grade in the same outline states its own ceiling, derived in its section of the specification
+    if "max_utilization" in settings:
+        low, high = 0.0, float(settings["max_utilization"])
     rows.append(("utilization (cells and taps, macros)", f"{utilization:.1f}%",
                  f"{low:g}% to {high:g}%",
                  low <= utilization <= high))
@@ -247,7 +256,8 @@ def main():
     parser.add_argument("--placed", action="store_true", help="take placed.def and placed.v in place of the final ones")
     parser.add_argument("--def", dest="layout", help="any other DEF")
     parser.add_argument("--netlist", help="any other netlist")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"],
+                        help="the flow's settings, then any speed grade's")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("PLATFORM_DIR") or os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"), "lef"))
     args = parser.parse_args()
