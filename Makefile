@@ -7,6 +7,7 @@ include flow/checks.mk
 include flow/views.mk
 include eco/fix.mk
 include eco/eco.mk
+include grade/grade.mk
 
 SIGNOFF_CONFIG ?= signoff/saddleback.toml
 MODEL_DIR = build/model

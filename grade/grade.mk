@@ -1,0 +1,39 @@
+# The 1.25 GHz grade: the changed RTL laid out afresh by the base's flow, with the grade's own
+# functional constraints and settings file, in a make of its own.
+GRADE_RESULTS ?= build/saddleback_1250
+GRADE_SIGNOFF_CONFIG ?= signoff/saddleback_1250.toml
+GRADE_SETTINGS = grade/settings.tcl
+GRADE_MAKE = $(MAKE) --no-print-directory DESIGN_RESULTS=$(GRADE_RESULTS) SYNTH_RTL_FILES="$(FIX_RTL_FILES)" \
+	FLOW_SDC=grade/func.sdc FLOW_SETTINGS=$(GRADE_SETTINGS) SIGNOFF_CONFIG=$(GRADE_SIGNOFF_CONFIG) \
+	SIGNOFF_EARLY_OUT=build/signoff/saddleback_1250.early OWN_CHECKS_OUT=build/ownchecks/saddleback_1250
+
+.PHONY: grade grade_synth grade_placed grade_routed grade_ci_flow grade_equivalence own_checks_grade \
+	own_checks_grade_placed views_grade
+
+grade_synth: fix_source
+	@$(GRADE_MAKE) synth
+
+grade_placed: fix_source
+	@$(GRADE_MAKE) placed
+
+grade_routed: fix_source
+	@$(GRADE_MAKE) routed
+
+grade: fix_source
+	@$(GRADE_MAKE) layout
+
+grade_ci_flow: fix_source
+	@$(GRADE_MAKE) ci_flow
+
+grade_equivalence: fix_source
+	@$(GRADE_MAKE) equivalence
+
+own_checks_grade:
+	@$(GRADE_MAKE) own_checks
+
+own_checks_grade_placed: fix_source
+	@$(GRADE_MAKE) own_checks_placed
+
+views_grade:
+	@$(MAKE) --no-print-directory view_set VIEW_NAME=$(DESIGN_TOP)_1250 VIEW_RESULTS=$(GRADE_RESULTS) \
+	  VIEW_CONFIG=$(GRADE_SIGNOFF_CONFIG)

@@ -1,0 +1,15 @@
+# The 1.25 GHz grade's settings, read over the flow's own. The specification's section on the
+# grade derives each value.
+set sdc_func grade/func.sdc
+
+# The grade promises 25 ps of setup at SS and 15 ps of hold at every corner, and repairs 5 ps past
+# each, as the base does.
+set setup_margin 30
+set hold_margin 20
+
+# A fix may take 10% of the 800 ps cycle, which gives a detour of at most 27 um, so the groups stand
+# one every 22.95 um (85 rows).
+set spare_pitch 22.95
+
+# the grade's utilization ceiling in the same outline
+set max_utilization 58
