@@ -455,3 +455,13 @@ estimated. Area is the placed standard-cell and macro area.
      - 0
      - 40,701
      - ``018_release.rst``
+   * - 44
+     - 2f88c8d
+     - first layout of ``saddleback_1250`` at 800 ps, routed (router extraction)
+     - +25.8
+     - 0
+     - +21.2 (FF)
+     - 189 congested cells in the map, not read (base: 149)
+     - 0 (router)
+     - 40,133 (placed)
+     - ``019_grade_first_layout.rst``
