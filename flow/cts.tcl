@@ -136,6 +136,12 @@ estimate_parasitics -placement
 
 read_tree_constraints $sdc_func
 
+# drivers of macro input pins, where a settings file asks for them, before the transpose control
+# nets are kept
+if {[info exists macro_pin_slew_aim]} {
+  source flow/macro_drivers.tcl
+}
+
 # The arbiter's grant selects the address and enable of every transpose bank, so a hold cell
 # between the select and a macro pin would lie on the arbiter path. The nets from each select to
 # its macro pins, through any buffers, inverters and delay cells, are kept as they are before any

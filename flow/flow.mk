@@ -70,7 +70,7 @@ $(R)/global_place.stamp: $(R)/spares.odb flow/global_place.tcl $(FLOW_COMMON) FO
 $(R)/detail_place.stamp: $(R)/global_place.odb flow/detail_place.tcl $(FLOW_COMMON) FORCE
 	$(call content_stamp,$(call layout_stage,detail_place))
 
-$(R)/cts.stamp: $(R)/detail_place.odb flow/cts.tcl $(FLOW_COMMON) FORCE
+$(R)/cts.stamp: $(R)/detail_place.odb flow/cts.tcl flow/macro_drivers.tcl $(FLOW_COMMON) FORCE
 	$(call content_stamp,$(call layout_stage,cts))
 
 $(R)/global_route.stamp: $(R)/cts.odb flow/global_route.tcl $(FLOW_COMMON) FORCE

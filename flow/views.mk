@@ -10,7 +10,7 @@ VIEW_CORNERS = SS TT FF
 VIEW_SPEF_CORNERS = SS FF
 VIEW_MODES = func shift
 
-.PHONY: views views_fix views_eco view_set check_views views_timing paths
+.PHONY: views views_fix views_eco view_set check_views views_timing paths macro_pins
 
 # each revision is made by the same rules in a make of its own
 views:
@@ -50,6 +50,25 @@ views_timing:
 	    sed -n '/^checks of the constraints/,/^end of checks/p' $$log | sed '1d;$$d' > $$log.checks; \
 	    if [ -s $$log.checks ]; then cat $$log.checks; status=1; fi; \
 	  done; \
+	done; \
+	exit $$status
+
+# Slew at every macro input pin at SS, against the macros' range (the last index of their tables
+# and their default_max_transition), which the timer does not count at input pins. The 1.25 GHz
+# grade is held to it.
+MACRO_PIN_NAMES ?= $(DESIGN_TOP)_1250
+MACRO_PIN_SLEW_LIMIT = 227
+
+macro_pins:
+	@mkdir -p $(VIEWS_DIR)/work/macro_pins; status=0; \
+	for name in $(MACRO_PIN_NAMES); do \
+	  log=$(VIEWS_DIR)/work/macro_pins/$$name.log; \
+	  VIEW_DIR=$(VIEWS_DIR)/$$name VIEW_CORNER=SS DESIGN_TOP=$(DESIGN_TOP) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    MACRO_PIN_SLEW_LIMIT=$(MACRO_PIN_SLEW_LIMIT) sta -no_init -exit flow/macro_pin_slews.tcl > $$log 2>&1 \
+	    && grep -q "^end of macro pins" $$log || { echo "$$name: the macro pin read did not finish"; status=1; }; \
+	  echo "$$name: $$(grep -h '^macro input pins' $$log)"; \
+	  sed -n '/^ten worst/,/^macro input pins/p' $$log | sed '1d;$$d' | head -n 3; \
+	  grep -q "above the limit 0$$" $$log || status=1; \
 	done; \
 	exit $$status
 

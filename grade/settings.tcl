@@ -13,3 +13,11 @@ set spare_pitch 22.95
 
 # the grade's utilization ceiling in the same outline
 set max_utilization 58
+
+# Macro input pins must stay within the macros' 227 ps range of input slew at SS. The drivers are
+# sized at the tree for 180 ps on placement wires, which leaves room for the routed wires' load.
+# Transpose control nets are kept from every later repair, and one read 236 ps routed where placement
+# wires gave it under 180, so control pins are sized for 100 ps.
+set macro_pin_slew_aim 180
+set macro_control_slew_aim 100
+set macro_pin_buffer BUFx4f_ASAP7_75t_L
