@@ -92,6 +92,23 @@ foreach entry [macro_pin_slews] {
 }
 puts "macro pin buffers: $buffered"
 
+# The drivers of control pins stay as sized, since repair would otherwise turn a buffer there into a
+# hold cell, which lies on the arbiter path and is too weak for the pin.
+set kept_drivers 0
+foreach macro [get_cells -filter "ref_name =~ fakeram*" *] {
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {![regexp {^(addr_in|ce_in|we_in)} [get_property $pin lib_pin_name]]} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set dbinst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      if {$dbinst ne "NULL" && ![$dbinst isDoNotTouch]} {
+        $dbinst setDoNotTouch 1
+        incr kept_drivers
+      }
+    }
+  }
+}
+puts "macro control pin drivers kept: $kept_drivers"
+
 set over [macro_pin_slews]
 puts "macro input pins above their aim after: [llength $over]"
 foreach entry [lrange $over 0 9] {

@@ -2,6 +2,7 @@ VIEWS_DIR ?= build/views
 VIEWS_RESULTS ?= $(DESIGN_RESULTS)
 VIEWS_ECO_RESULTS ?= build/saddleback_eco
 VIEWS_FIX_RESULTS ?= build/saddleback_fix
+VIEWS_GRADE_RESULTS ?= build/saddleback_1250
 VIEWS_CONFIG ?= $(SIGNOFF_CONFIG)
 VIEWS_ECO_CONFIG ?= signoff/saddleback_eco.toml
 VIEWS_FIX_CONFIG ?= signoff/saddleback_fix.toml
@@ -22,22 +23,24 @@ views_fix:
 views_eco:
 	@$(MAKE) --no-print-directory view_set VIEW_NAME=$(DESIGN_TOP)_eco VIEW_RESULTS=$(VIEWS_ECO_RESULTS) VIEW_CONFIG=$(VIEWS_ECO_CONFIG)
 
-# every revision whose layout or views exist is checked
+# every revision whose layout or views exist is checked, and the 1.25 GHz grade keeps the fixed
+# base's footprint
 check_views:
 	@status=0; checked=0; \
-	for revision in "$(DESIGN_TOP) $(VIEWS_RESULTS)" "$(DESIGN_TOP)_fix $(VIEWS_FIX_RESULTS)" "$(DESIGN_TOP)_eco $(VIEWS_ECO_RESULTS)"; do \
+	for revision in "$(DESIGN_TOP) $(VIEWS_RESULTS)" "$(DESIGN_TOP)_fix $(VIEWS_FIX_RESULTS)" "$(DESIGN_TOP)_eco $(VIEWS_ECO_RESULTS)" \
+	    "$(DESIGN_TOP)_1250 $(VIEWS_GRADE_RESULTS) --same-pins-as $(VIEWS_DIR)/$(DESIGN_TOP)_fix"; do \
 	  set -- $$revision; \
 	  if [ -d $(VIEWS_DIR)/$$1 ] || [ -f $$2/final.def ]; then \
 	    checked=$$((checked + 1)); \
 	    python3 scripts/check_views.py --views $(VIEWS_DIR)/$$1 --results $$2 --shift-out $(VIEWS_DIR)/work/$$1/scan \
-	      || status=1; \
+	      $$3 $$4 || status=1; \
 	  fi; \
 	done; \
 	if [ $$checked -eq 0 ]; then echo "check_views: no revision is built"; status=1; fi; \
 	exit $$status
 
 # each revision's delivered netlist, parasitics and functional SDC, timed with the kit's libraries alone
-VIEWS_TIMING_NAMES ?= $(DESIGN_TOP) $(DESIGN_TOP)_fix $(DESIGN_TOP)_eco
+VIEWS_TIMING_NAMES ?= $(DESIGN_TOP) $(DESIGN_TOP)_fix $(DESIGN_TOP)_eco $(DESIGN_TOP)_1250
 
 views_timing:
 	@mkdir -p $(VIEWS_DIR)/work/timing; status=0; \
@@ -68,7 +71,7 @@ macro_pins:
 	    && grep -q "^end of macro pins" $$log || { echo "$$name: the macro pin read did not finish"; status=1; }; \
 	  echo "$$name: $$(grep -h '^macro input pins' $$log)"; \
 	  sed -n '/^ten worst/,/^macro input pins/p' $$log | sed '1d;$$d' | head -n 3; \
-	  grep -q "above the limit 0$$" $$log || status=1; \
+	  grep -q "above the limit 0$$" $$log || { echo "FAIL $$name: macro input pins above $(MACRO_PIN_SLEW_LIMIT) ps"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -1,3 +1,5 @@
+include grade/start_map.mk
+
 # The 1.25 GHz grade: the changed RTL laid out afresh by the base's flow, with the grade's own
 # functional constraints and settings file, in a make of its own.
 GRADE_RESULTS ?= build/saddleback_1250
@@ -25,8 +27,23 @@ grade: fix_source
 grade_ci_flow: fix_source
 	@$(GRADE_MAKE) ci_flow
 
+# A fresh layout, so its routed netlist is compared with its own synthesis register by register,
+# and that synthesis with the changed RTL.
+GRADE_EQUIVALENCE = $(EQUIVALENCE_RUN) $(GRADE_RESULTS) $(DESIGN_TOP) $(GRADE_RESULTS)/final.v $(FIX_RTL_FILES)
+
+$(GRADE_RESULTS)/routed_equivalence.stamp: $(GRADE_RESULTS)/final.v $(GRADE_RESULTS)/synth.v $(FIX_RTL_FILES) \
+		tools/equivalence.sh scripts/drop_spares.py FORCE
+	$(call content_stamp,$(GRADE_EQUIVALENCE))
+
+$(GRADE_RESULTS)/routed_equivalence.pass: $(GRADE_RESULTS)/routed_equivalence.stamp
+	@rm -f $@ && mkdir -p $(GRADE_RESULTS)/logs
+	@$(GRADE_EQUIVALENCE) > $(GRADE_RESULTS)/logs/routed_equivalence.log 2>&1 || \
+	  { tail -n 30 $(GRADE_RESULTS)/logs/routed_equivalence.log; exit 1; }
+	@grep -h "^equivalence\|PASS\|proved" $(GRADE_RESULTS)/logs/routed_equivalence.log | tail -n 4
+	@touch $@
+
 grade_equivalence: fix_source
-	@$(GRADE_MAKE) equivalence
+	@$(MAKE) --no-print-directory $(GRADE_RESULTS)/routed_equivalence.pass
 
 own_checks_grade:
 	@$(GRADE_MAKE) own_checks

@@ -402,6 +402,47 @@ def shift_chains(chains, views, out_dir):
     return faults, lines
 
 
+def lef_pin_shapes(path):
+    """{pin: its LEF lines, spaces normalised} and the macro's size line."""
+    pins, pin, size = {}, None, None
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "SIZE":
+                size = " ".join(words)
+            elif words[0] == "PIN":
+                pin = words[1]
+                pins[pin] = []
+            elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif pin:
+                pins[pin].append(" ".join(words))
+    if size is None or not pins:
+        raise CheckError(f"{path}: no SIZE or no PIN")
+    return size, pins
+
+
+def check_same_pins(faults, views, other):
+    """The footprint of another revision: the same size, pins, pin shapes and pin order."""
+    size, pins = lef_pin_shapes(view_files(views)[f"{TOP}.lef"])
+    other_size, other_pins = lef_pin_shapes(view_files(other)[f"{TOP}.lef"])
+    if size != other_size:
+        faults.append(f"{TOP}.lef: {size}, {other} has {other_size}")
+    missing = sorted(set(other_pins) - set(pins))
+    extra = sorted(set(pins) - set(other_pins))
+    moved = sorted(name for name in set(pins) & set(other_pins) if pins[name] != other_pins[name])
+    for label, names in (("missing", missing), ("extra", extra), ("drawn differently", moved)):
+        if names:
+            faults.append(f"{TOP}.lef against {other}: {len(names)} pins {label}, first {', '.join(names[:SHOWN])}")
+    with open(view_files(views)["pin_order.txt"]) as handle, open(view_files(other)["pin_order.txt"]) as reference:
+        if handle.read() != reference.read():
+            faults.append(f"pin_order.txt differs from {other}'s")
+    if not faults:
+        print(f"views {views}: {len(pins)} LEF pins, their shapes, the size and the pin order equal {other}'s")
+
+
 def compare(faults, what, found, wanted):
     """Record the first differences between two {name: value} maps."""
     missing = sorted(set(wanted) - set(found))
@@ -563,11 +604,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder of one revision's views")
     parser.add_argument("--results", required=True, help="folder of that revision's routed layout")
+    parser.add_argument("--same-pins-as", help="views of another revision whose LEF pins and pin order these must equal")
     parser.add_argument("--shift-out", help="work folder of a scan shift simulation through the views' netlist, "
                                             "in the chain order of the scan view")
     args = parser.parse_args()
     try:
         faults = check(args.views, args.results, args.shift_out)
+        if args.same_pins_as:
+            check_same_pins(faults, args.views, args.same_pins_as)
     except (CheckError, OSError, ValueError) as error:
         print(f"views {args.views}: FAIL: {error}")
         return 1

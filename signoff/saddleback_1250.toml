@@ -133,3 +133,40 @@ sources.VSS = [
 
 
 # faults planted in the grade's own checks
+
+# faults planted in the grade's own checks
+
+[[fault]]
+name = "grade_utilization_ceiling_55"
+build = "sed -i 's/^set max_utilization 58$/set max_utilization 55/' grade/settings.tcl"
+command = "python3 scripts/check_targets.py --results build/saddleback_1250 --settings flow/settings.tcl grade/settings.tcl"
+says = "FAIL utilization"
+needs = ["build/saddleback_1250/final.def", "build/saddleback_1250/final.v"]
+
+[[fault]]
+name = "grade_write_data_driver_weakened"
+build = "python3 tests/faults/weaken_driver.py build/views/saddleback_1250/saddleback.v --shared 6"
+command = "make macro_pins"
+says = "FAIL saddleback_1250: macro input pins above 227 ps"
+needs = ["build/views/saddleback_1250/saddleback.v", "build/views/saddleback_1250/saddleback_SS.spef",
+         "build/views/saddleback_1250/saddleback_func.sdc"]
+
+[[fault]]
+name = "grade_lef_pin_missing"
+build = "sed -i '/^  PIN sao_valid$/,/^  END sao_valid$/d' build/views/saddleback_1250/saddleback.lef"
+command = "python3 scripts/check_views.py --views build/views/saddleback_1250 --results build/saddleback_1250 --same-pins-as build/views/saddleback_fix"
+says = "against build/views/saddleback_fix: 1 pins missing, first sao_valid"
+needs = ["build/saddleback_1250/final.def", "build/views/saddleback_1250/saddleback.gds",
+         "build/views/saddleback_1250/saddleback.lef", "build/views/saddleback_1250/saddleback.v",
+         "build/views/saddleback_1250/saddleback_power.v", "build/views/saddleback_1250/pin_order.txt",
+         "build/views/saddleback_1250/saddleback_scan.txt", "build/views/saddleback_1250/saddleback_SS.lib",
+         "build/views/saddleback_1250/saddleback_TT.lib", "build/views/saddleback_1250/saddleback_FF.lib",
+         "build/views/saddleback_1250/saddleback_SS.spef", "build/views/saddleback_1250/saddleback_FF.spef",
+         "build/views/saddleback_1250/saddleback_func.sdc", "build/views/saddleback_1250/saddleback_shift.sdc",
+         "build/views/saddleback_fix/saddleback.gds", "build/views/saddleback_fix/saddleback.lef",
+         "build/views/saddleback_fix/saddleback.v", "build/views/saddleback_fix/saddleback_power.v",
+         "build/views/saddleback_fix/pin_order.txt", "build/views/saddleback_fix/saddleback_scan.txt",
+         "build/views/saddleback_fix/saddleback_SS.lib", "build/views/saddleback_fix/saddleback_TT.lib",
+         "build/views/saddleback_fix/saddleback_FF.lib", "build/views/saddleback_fix/saddleback_SS.spef",
+         "build/views/saddleback_fix/saddleback_FF.spef", "build/views/saddleback_fix/saddleback_func.sdc",
+         "build/views/saddleback_fix/saddleback_shift.sdc"]
