@@ -1226,6 +1226,469 @@ typical-only views state. ``eco/fix.tcl`` and the ECO document give how the
 change is built.
 
 
+1.25 GHz grade
+--------------
+
+``saddleback_1250`` is the same function as ``saddleback_fix``, the frozen RTL
+with the spill-wait change, laid out afresh for a core clock of 1.25 GHz. It
+keeps the outline, the pins, the pin order and the ports of ``saddleback_fix``,
+so that a top can place either in the same place. Its synthesis, floorplan,
+power grid, scan, spares, placement, clock tree and routing are the base
+flow's, with the grade's period, constraints and settings as inputs of their
+own (``grade/func.sdc``, ``grade/design.json``, ``grade/settings.tcl``). The
+base's own inputs keep their content, so release 1.2's base still rebuilds to
+its checksums.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+``clk`` has a period of 800 ps and ``clk_axi`` of 1,600 ps, still the core
+clock divided by two through the same clock gate. Scan shift stays at 10 ns.
+Uncertainty, derates, port drive and load are those of the base. Every port
+budget stays the same in picoseconds, so the shorter cycle is taken entirely
+from the block's share. The control ports keep 40% of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external budget (ps)
+     - left in the block (ps)
+   * - decoder input
+     - ``clk``
+     - 365 in and out
+     - 408
+   * - SAO output
+     - ``clk``
+     - 365 in and out
+     - 408
+   * - spill and fill
+     - ``clk``
+     - 410
+     - 363
+   * - AXI4-Lite
+     - ``clk_axi``
+     - 820 of 1,600
+     - 753
+   * - ``axi_phase``, ``rst_n``, scan
+     - ``clk``
+     - 40% of the period, 320
+     - 453
+   * - every port in shift mode
+     - ``clk``
+     - 40% of 10 ns
+     - 5,973
+
+The grade promises a top 25 ps of setup slack at SS and 15 ps of hold slack
+at SS and FF, as sign-off goals. Repair aims 5 ps past each (setup margin
+30 ps, hold margin 20 ps), because sign-off read hold at FF about 3 ps under the
+repair's figure on the base. The base's 55 ps setup margin served its 50 ps
+promise and is not taken over.
+
+Starting map at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The paths that bound the grade were read from the 1.1 GHz layout before any
+layout of the grade. ``make grade_start_map`` loads the routed
+``saddleback_fix`` database, extracts its wires with the flow's rules, and
+times it at SS under the grade's functional constraints. Each register D
+input, macro input, clock gate enable and output port that a timed path
+reaches is counted once, at its worst setup slack. The same run at 909 ps
+gives +73.7 ps, the flow's own figure for that layout (sign-off read
++83.4 ps), and 24,283 of 24,797 register inputs of the base at 141 ps or more,
+as the spare-cell plan states.
+
+At 800 ps a path between core registers loses exactly 109 ps, and so do the
+paths of the decoder, SAO, spill and fill ports. A path inside the AXI domain
+or through its ports loses 218 ps, two core cycles, and a path through
+``axi_phase``, ``rst_n`` or the scan ports loses 65 ps. A slack of 25 ps is
+the grade's promise, and 105 ps adds the 80 ps that a fix in spare cells may
+take, as 141 ps does for the base.
+
+.. list-table:: Register D inputs by unit, setup slack at 800 ps and SS (ps)
+   :header-rows: 1
+
+   * - unit
+     - below -25
+     - -25 to 0
+     - 0 to 25
+     - 25 to 50
+     - 50 to 105
+     - 105 or more
+     - total
+     - worst
+   * - input stage (``u_input``)
+     - 2
+     - 11
+     - 26
+     - 92
+     - 207
+     - 2,198
+     - 2,536
+     - -35.3
+   * - vertical-edge filter (``u_vfilter``)
+     - 10
+     - 58
+     - 113
+     - 148
+     - 349
+     - 3,605
+     - 4,283
+     - -33.5
+   * - transpose buffer (``u_transpose``)
+     - 0
+     - 5
+     - 39
+     - 120
+     - 1,798
+     - 2,481
+     - 4,443
+     - -17.8
+   * - horizontal-edge filter (``u_hfilter``)
+     - 3
+     - 39
+     - 114
+     - 96
+     - 346
+     - 6,977
+     - 7,575
+     - -30.2
+   * - line store (``u_line_store``)
+     - 1
+     - 0
+     - 4
+     - 61
+     - 577
+     - 4,772
+     - 5,415
+     - -26.3
+   * - output stage (``u_output``)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 9
+     - 359
+     - 368
+     - +95.1
+   * - registers (``u_regs``)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 169
+     - 169
+     - +338.6
+   * - top level (reset, phase, events)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 11
+     - 11
+     - +183.3
+   * - total
+     - 16
+     - 113
+     - 296
+     - 517
+     - 3,286
+     - 20,572
+     - 24,800
+     - -35.3
+
+.. list-table:: Other endpoints, setup slack at 800 ps and SS (ps)
+   :header-rows: 1
+
+   * - endpoints
+     - below -25
+     - -25 to 0
+     - 0 to 25
+     - 25 to 50
+     - 50 to 105
+     - 105 or more
+     - total
+     - worst
+   * - transpose macro ``addr_in``, ``ce_in``, ``we_in``
+     - 0
+     - 0
+     - 2
+     - 7
+     - 48
+     - 23
+     - 80
+     - +11.1
+   * - transpose macro ``wd_in``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 640
+     - 640
+     - +297.2
+   * - line store macro inputs
+     - 0
+     - 0
+     - 0
+     - 1
+     - 48
+     - 1,755
+     - 1,804
+     - +49.5
+   * - clock gate enables
+     - 1
+     - 3
+     - 1
+     - 7
+     - 20
+     - 193
+     - 225
+     - -26.4
+   * - output ports
+     - 0
+     - 0
+     - 0
+     - 0
+     - 25
+     - 288
+     - 313
+     - +66.0
+   * - total
+     - 1
+     - 3
+     - 3
+     - 15
+     - 141
+     - 2,899
+     - 3,062
+     - -26.4
+
+Of the 27,862 endpoints, 133 fail at 800 ps and 432 are under 25 ps. The
+failing endpoints lie in the luma filters' arithmetic and decisions (108), the
+input stage's position and CTB size registers and its tc lookup (13), the
+transpose write queue and edge store (9, of which 4 are bank clock gate
+enables), the vertical filter's task index (2) and the packer (1).
+
+Bounding paths
+~~~~~~~~~~~~~~
+
+The table gives the worst path of each class from the same run. Launch and
+capture are the clock arrivals at the two ends, start is the clock to output
+of the launching register or macro (or the external delay of an input port),
+and setup is the library check (or the external delay of an output port).
+Every path also carries the 27 ps setup uncertainty.
+
+.. list-table:: Worst path of each class at 800 ps and SS (ps)
+   :header-rows: 1
+
+   * - class
+     - slack
+     - launch
+     - start
+     - cells (count)
+     - wires
+     - capture
+     - setup
+     - pessimism
+   * - input stage, ``comp`` to ``lrows``
+     - -35.3
+     - 357.7
+     - 109.0
+     - 656.1 (16)
+     - 6.1
+     - 308.1
+     - 30.8
+     - 43.4
+   * - vertical filter, luma decision
+     - -33.5
+     - 360.5
+     - 97.2
+     - 667.2 (13)
+     - 1.5
+     - 307.0
+     - 34.1
+     - 47.0
+   * - horizontal filter, luma decision
+     - -30.2
+     - 355.3
+     - 105.0
+     - 670.5 (18)
+     - 1.7
+     - 301.9
+     - 17.4
+     - 44.8
+   * - write queue grant to a bank clock gate
+     - -26.4
+     - 353.9
+     - 87.5
+     - 499.6 (14)
+     - 15.6
+     - 207.6
+     - 67.2
+     - 16.8
+   * - packer
+     - -26.2
+     - 352.8
+     - 137.9
+     - 620.5 (9)
+     - 2.5
+     - 301.0
+     - 17.7
+     - 31.3
+   * - arbiter to a transpose macro control pin
+     - +11.1
+     - 361.3
+     - 122.8
+     - 466.2 (12)
+     - 75.8
+     - 302.1
+     - 50.0
+     - 12.0
+   * - fill port to a register
+     - +11.1
+     - 358.6
+     - 410.0
+     - 257.3 (8)
+     - 8.7
+     - 302.7
+     - 30.0
+     - 0.0
+   * - registers to output ports
+     - +66.0
+     - 363.7
+     - 115.5
+     - 116.2 (2)
+     - 20.7
+     - 307.1
+     - 410.0
+     - 12.0
+   * - transpose read-back into the vertical filter
+     - +122.0
+     - 375.8
+     - 239.8
+     - 253.1 (3)
+     - 52.6
+     - 306.7
+     - 53.2
+     - 16.8
+   * - transpose read into the horizontal filter
+     - +150.2
+     - 375.8
+     - 239.8
+     - 253.7 (3)
+     - 17.2
+     - 300.9
+     - 49.1
+     - 12.0
+   * - register unit
+     - +349.9
+     - 360.3
+     - 117.7
+     - 242.7 (4)
+     - 2.1
+     - 306.9
+     - 28.9
+     - 21.8
+
+The grade is bounded by logic depth in the pipelined arithmetic and control,
+not by the two paths that the architecture fixes. These paths are almost all
+cell delay, with under 7 ps of wire, so synthesis at 800 ps and repair must
+shorten them. The bank compare and grant ends both at the enables of the write
+queue's bank clock gates, where it fails by 26.4 ps because the gate's clock
+arrives about 95 ps before the registers' clock, and at the macro pins, where
+it keeps +11.1 ps after 75.8 ps of wire (70.4 ps on the last net to the pin).
+The design review of release 1.3 read this path at about +26 ps on the views,
+whose timing reads kinder than the flow's extraction. The transpose read keeps
++150.2 ps into the horizontal filter: the macro's clock to data is 239.8 ps
+with the 10% derate, and the macros' clock arrives 70 to 75 ps after that of
+the capturing registers. The fill port keeps +11.1 ps, because its 410 ps
+budget does not shrink with the period.
+
+No path in the map needs a change of the RTL. Every class is within 36 ps of
+the period, and the flow closed it (see the run records), so the grade's RTL
+is that of ``saddleback_fix``.
+
+Area
+~~~~
+
+The outline is fixed. The core is 73,169 um2, of which the macros take
+25,280.6 um2, and the routed 1.1 GHz layout holds 15,379.9 um2 of cells and
+taps (55.6%). The base's bar of 56.5% would leave about 660 um2 for the whole
+speed-up, so the grade has a ceiling of its own, 58%, which leaves
+17,157.4 um2 for cells and taps, 1,777.5 um2 (11.6%) above the base. The
+target check holds the placed and routed grade to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - budget (um2)
+     - grade against the base (um2)
+   * - synthesis at 800 ps
+     - 400
+     - +86.5 (11,728.1 against 11,641.6)
+   * - spares at the grade's pitch
+     - 100
+     - +81.2 (215.0 against 133.8)
+   * - placement repair, scan and taps
+     - 200
+     - -22.5
+   * - drivers of macro pins, clock tree and repair after it, routed repair
+     - 900
+     - +255.1
+   * - reserve
+     - 177.5
+     -
+   * - total, routed
+     - 1,777.5
+     - +400.3 (15,780.2 against 15,379.9, 56.1%)
+
+Threshold swaps cost no area, so repair after the clock tree first swaps
+thresholds and then sizes and buffers (``setup_swaps_first``). The SLVT share
+stays far under the 32% bar, because swaps to LVT mend most paths.
+
+Spares
+~~~~~~
+
+A fix may take 10% of the cycle, 80 ps at SS. After the spare NAND2's 28 ps,
+52 ps remain for the detour, and 1.77d + 0.0056d\ :sup:`2` = 52 gives a
+reach d of about 27 um. The groups therefore stand one every 22.95 um
+(85 rows), which leaves about 4 um for the spread of a group's cells. At this
+pitch a tile in the core's north-west corner holds only port buffers, which
+the base's rule of 2% of a tile's area left without a group, 41 um from the
+nearest spare. Every tile with a cell and a row therefore gets a group, which
+gives 139 groups (1,813 cells, 215.0 um2) against the base's 86. The farthest
+cell from a spare of each type is 25.0 to 26.6 um in the routed grade.
+
+Macro pin drivers
+~~~~~~~~~~~~~~~~~
+
+Every macro input pin must stay within the macros' range of input slew,
+0.227 ns at SS (the last index of their tables and their default
+``max_transition``). The timer applies that default to outputs alone, so no
+repair holds the pins to it, and sign-off does not count them. In release 1.2
+one NAND2x1 drove ``ce_in`` of both bank 1 macros with about 400 ps of slew at
+SS, mended in release 1.3 by the metal change alone, and the first layout of
+the grade had 14 pins above 227 ps (the line store's write data at up to
+258.7 ps and bank 0's enable at 236.5 ps).
+
+The grade's flow therefore sizes the drivers of macro input pins in the clock
+tree stage, before the transpose control nets are kept. A driver that leaves a
+pin above its aim on placement wires is raised within its own kind of cell,
+and a pin still above it gets a buffer of its own beside it. The aim is 180 ps
+for data pins and 100 ps for control pins, since the control nets are kept
+from every later repair and one read 236 ps routed where placement wires gave
+under 180 ps. The drivers of control pins are then kept as sized, because
+repair had turned one such buffer into a hold cell. No hold cell drives any of
+the 80 transpose control pins. ``make macro_pins`` reads every macro input
+pin's slew at SS on the delivered netlist and parasitics and fails above
+227 ps.
+
+
 Verification plan
 -----------------
 

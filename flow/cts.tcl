@@ -172,6 +172,10 @@ puts "transpose control nets kept: $transpose_control_nets"
 # timing repair after the tree
 unset_dont_use $hold_cells
 estimate_parasitics -placement
+# where a settings file asks, threshold swaps, which cost no area, go first
+if {[info exists setup_swaps_first] && $setup_swaps_first} {
+  repair_timing -setup -sequence vt_swap -setup_margin $setup_margin
+}
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -108,7 +108,7 @@ for {set row 0} {$row < $tile_rows} {incr row} {
     set units [lookup $unit_flops $tile 0]
     set axi [lookup $axi_flops $tile 0]
     set groups 0
-    if {$cells >= $spare_min_cell_share} {
+    if {$cells >= $spare_min_cell_share && [dict exists $row_spans $tile]} {
       lassign [span_centroid [dict get $row_spans $tile]] x y
       if {$flops > 0 && $units >= $spare_dense_unit_share * $flops} {
         lappend targets [list [expr {$x - $pitch / 4}] $y $axi] [list [expr {$x + $pitch / 4}] $y 0]

@@ -39,7 +39,7 @@ $(GRADE_RESULTS)/routed_equivalence.pass: $(GRADE_RESULTS)/routed_equivalence.st
 	@rm -f $@ && mkdir -p $(GRADE_RESULTS)/logs
 	@$(GRADE_EQUIVALENCE) > $(GRADE_RESULTS)/logs/routed_equivalence.log 2>&1 || \
 	  { tail -n 30 $(GRADE_RESULTS)/logs/routed_equivalence.log; exit 1; }
-	@grep -h "^equivalence\|PASS\|proved" $(GRADE_RESULTS)/logs/routed_equivalence.log | tail -n 4
+	@grep -ho "Verdict: [A-Z]* (exit [0-9]*)[^,]*" $(GRADE_RESULTS)/logs/routed_equivalence.log
 	@touch $@
 
 grade_equivalence: fix_source

@@ -7,9 +7,16 @@ set sdc_func grade/func.sdc
 set setup_margin 30
 set hold_margin 20
 
+# Repair after the tree swaps thresholds first, which costs no area. It gave 8 ps more setup and
+# 140 um2 less cell area than sizing and swapping together.
+set setup_swaps_first 1
+
 # A fix may take 10% of the 800 ps cycle, which gives a detour of at most 27 um, so the groups stand
-# one every 22.95 um (85 rows).
+# one every 22.95 um (85 rows). At this pitch a tile at the core's corner holds only port buffers, and
+# left without a group it put them 41 um from the nearest spare, so every tile with a cell and a row
+# gets one.
 set spare_pitch 22.95
+set spare_min_cell_share 0.0001
 
 # the grade's utilization ceiling in the same outline
 set max_utilization 58
