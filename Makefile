@@ -53,7 +53,7 @@ mutant-proofs:
 	python3 tests/mutants/prove_equivalent.py
 
 # what CI runs
-ci: model-test bench bench_fix ci_flow own_checks_placed
+ci: model-test bench bench_fix ci_flow own_checks_placed grade_ci_flow own_checks_grade_placed
 
 # The four levels to GDS and their views, then three lanes side by side: the base's whole sign-off
 # followed by the ECO's, the fixed base's whole sign-off started later and followed by the 1.25 GHz

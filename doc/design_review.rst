@@ -235,3 +235,60 @@ project as released in 1.2 and the specification's rule for an ECO.
        to a copy under ``build/``, and a new level has its own locked
        limits.
      - The lock check and the release run from a clean clone.
+
+
+1.25 GHz grade (release 1.4)
+----------------------------
+
+The plan for the 1.25 GHz grade was checked against the project as released in
+1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 30 26
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - The base's functional constraints fix the clock at 909 ps and its
+       design file at 0.909 ns, and every base stage hashes them. Reused, the
+       grade would be synthesized and repaired at 909 ps and fail the sdc check
+       and the workload power's period. Edited, the base would rebuild from
+       synthesis.
+     - high
+     - The grade has its own constraints, design file and settings file, read
+       by the flow through make variables, and the base's inputs keep their
+       content.
+     - Sign-off's sdc and power checks of the grade, and make's comparison
+       with release 1.2's checksums after the base was rebuilt with the
+       changed flow files.
+   * - Bank 1's enable clone exists only in the metal change, so a fresh
+       layout brings back a weak driver at two macro ``ce_in`` pins, past the
+       macros' 0.227 ns range, which sign-off does not count.
+     - high
+     - The grade's flow sizes or buffers the driver of every macro input pin
+       above its aim before the transpose control nets are kept, and keeps
+       the control pins' drivers as sized.
+     - ``make macro_pins`` on the grade's views, with its fault (a weakened
+       write-data driver). It also fails on the first grade layout and on
+       ``saddleback_fix``.
+   * - The base's 56.5% bar leaves about 660 um2 of cell growth for synthesis
+       at 800 ps, the repair and the spares.
+     - medium
+     - The grade's own area budget and a ceiling of 58%, with threshold swaps
+       ahead of sizing in repair after the clock tree.
+     - The target check of the placed and routed grade, with its fault (a
+       ceiling of 55%).
+   * - The spare pitch is derived from 91 ps, 10% of 909 ps. At 800 ps the
+       same rule gives about 27 um of reach.
+     - medium
+     - Pitch 22.95 um, and a group in every tile that holds a cell, since a
+       corner tile without one left port buffers 41 um from a spare.
+     - The spare check's reach (25.0 to 26.6 um in the routed grade).
+   * - A missed figure on the pending list cannot give SIGNOFF PASS under
+       ``--release``.
+     - medium
+     - The grade would then ship as not signed off, said plainly, while the
+       1.1 GHz levels still pass.
+     - The release record.

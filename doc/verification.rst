@@ -213,10 +213,25 @@ event raised in the first cycle after ``spill_ready`` rises and the two
    * - the rest of the case with the port always ready
      - ``STATUS`` 0 after 254 spills
      - an event without a held port
-   * - spill case ready for 32 spills, then held
-     - 0, then ``0x8`` once the pipeline has stopped
-     - an event without a held port, a bit never set
-   * - core reset during that stop, 30 tails outside
+   * - spill case ready for 32 spills
+     - ``STATUS`` 0
+     - an event without a held port
+   * - the port held four times until the pipeline stops, and released
+       twice in each ``clk_axi`` phase, each time with a clear taken 4 or 5
+       cycles after the release
+     - ``0x8`` at every stop
+     - a bit never set
+   * - the first release in each phase
+     - ``STATUS`` 0 after the clear
+     - an event that outlasts the stop
+   * - the second release in each phase, with ``spill_ready`` low for one
+       core cycle at the first tail that reaches the port afterwards
+     - ``0x8`` after the clear, then 0 after another
+     - an event of one core cycle that the bit misses
+   * - the port held again
+     - ``0x8`` once the pipeline has stopped
+     - a bit never set
+   * - core reset during that stop, 60 tails outside
      - ``0x8`` during the reset, in the first ``clk_axi`` cycle after it and
        after a write of 0
      - a bit cleared by the core reset, a bit that is not sticky
@@ -238,10 +253,32 @@ stop depends on when tails reach the packer: the checks at lines 1368, 1372,
 1629, 1874, 1885, 1887 and 2071 run with no tail held off, so they still
 require bit 3 at 0, which checks that the bit is never set with
 ``spill_ready`` high. No check was removed. The spill run grows from 121,430
-to 154,876 cycles.
+to 156,652 cycles.
+
+The ports do not show how long an event lasts, but the line store's pipeline
+gives an event of exactly one core cycle after a stop. In a stop the packer
+holds a group with a tail, its write buffer holds the next two groups and the
+horizontal filter the one after. Once ``spill_ready`` rises, the port takes
+the tails of its register, of the spill buffer and of the stopped group on
+three consecutive cycles and then runs empty for four, while the packer's five
+stages bring the three waiting groups to its output on consecutive cycles.
+With ``spill_ready`` low for the one core cycle in which the first of their
+tails waits at the port, the second goes into the spill buffer and the third
+waits at the packer for one cycle (the eighth after the release). In steady
+traffic a group reaches the packer about every 16 cycles, one per column of a
+window, so a held port without a stop before it cannot bring three tails
+within three cycles, and a single held edge there raises no event. The spill
+run therefore releases four stops, two in each ``clk_axi`` phase. The clear is
+taken 4 or 5 cycles after the release, after the last event of the stop has
+reached the bit and before the event of the held edge, so the bit reads 0
+after a plain release and ``0x8`` after one with the held edge. In phase 0
+only the second cycle of the stretched event ends at a ``clk_axi`` edge, so a
+pulse that is not stretched is lost there. The checks rest on the case's
+groups at those stops, which all have tails. The four releases add 1,776
+cycles to the spill run.
 
 On the frozen RTL, where bit 3 reads 0, the same testbench fails the spill
-run with 13 errors and passes the other eleven, for example::
+run with 19 errors and passes the other eleven, for example::
 
    error: spill wait, port held from the start, line store stopped: STATUS reads 0x00000000, expected 0x00000008 (cycle 62373)
 
@@ -256,14 +293,14 @@ alone:
      - errors
      - first failing check
    * - bit 3 left out of the clear
-     - 4
+     - 8
      - after a clear once the stop had ended
    * - event without the spill buffer term
-     - 5
+     - 9
      - after the port held two tails past the queue
    * - bit 3 not sticky
-     - 3
-     - during a core reset
+     - 5
+     - one held edge after a stop, phase 0
    * - clear wins over the event
      - 1
      - read 2 cycles after a clear during the stop
@@ -271,27 +308,28 @@ alone:
      - 2
      - read in the first ``clk_axi`` cycle after an AXI reset
    * - event pulse not stretched
-     - 0
-     - survives
+     - 1
+     - one held edge after a stop, phase 0
    * - event one core cycle later
      - 0
      - survives
 
-The last two cannot be seen at the ports: a pulse that is not stretched loses
-only an event of one core cycle, whose length the ports do not show, and one
-more core cycle stays within the two ``clk_axi`` cycles that the
-specification allows. Both are listed as weaknesses. The start of a stop is
-bounded only by the stalled pipeline, so the latency from an event to its bit
-is checked at the end of the stop, where the clear 10 cycles after the last
-held edge must take effect.
+One more core cycle from an event to its bit cannot be seen at the ports,
+because it stays within the two ``clk_axi`` cycles that the specification
+allows, and it is listed as a weakness. The start of a stop is bounded only by
+the stalled pipeline, so the latency from an event to its bit is checked at
+the end of the stop, where the clear 10 cycles after the last held edge must
+take effect.
 
 With the patched testbench on the patched RTL (sign-off's bench, coverage and
 mutants, default draw), lines are 99.2% and branches 99.0% covered, as with
 the frozen testbench, and 28 of 30 mutants and 19 of 20 control mutants are
 caught. No drawn mutant falls on a line that the change adds, and the three
 survivors (``sb_chroma_line.sv`` line 85, ``sb_info_fifo.sv`` line 62 and
-``sb_line_store.sv`` line 343) lie in older logic. The reference model does
-not model the registers, so it needs no change.
+``sb_line_store.sv`` line 343) lie in older logic. The checks of the held
+edge leave both coverage figures unchanged, and the mutant figures were taken
+before those checks. The reference model does not model the registers, so it
+needs no change.
 
 
 Test cases
@@ -603,6 +641,19 @@ fills and passes the second:
 .. code-block:: text
 
    error: STATUS after a fill with no tail outside, phase 0: register 0x00c reads 0x00000000, expected 0x00000004 (cycle 40845)
+
+Bit 3 of the changed revisions is checked in the same way by the single held
+edge after a stop, once in each phase (see STATUS bit 3 in the changed
+revisions). With ``event_delay2[3]`` stuck at 0 inserted alone into a copy of
+the patched RTL, ``+test=spill`` fails in the simulator with one error, at the
+held edge in phase 0, and passes phase 1:
+
+.. code-block:: text
+
+   error: spill wait, one held edge after a stop, phase 0: STATUS reads 0x00000000, expected 0x00000008 (cycle 90805)
+
+An extra flop between the line store's event and ``event_delay1[3]``, which
+makes the event one core cycle later, passes the same run.
 
 The unchanged RTL passes every run.
 

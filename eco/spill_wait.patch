@@ -120,18 +120,20 @@ diff -ruN a/rtl/sb_regs.sv b/rtl/sb_regs.sv
        ADDR_EPOCH:     read_value = {29'd0, epoch};
        ADDR_SCRATCH:   read_value = scratch;
        ADDR_STAGE:     read_value = {31'd0, stage_valid};
+diff -ruN a/tb/saddleback_tb.sv b/tb/saddleback_tb.sv
 --- a/tb/saddleback_tb.sv
 +++ b/tb/saddleback_tb.sv
-@@ -17,6 +17,8 @@
+@@ -17,6 +17,9 @@
    localparam int POLL_LIMIT = 64;
    localparam int TAKE_CYCLES = 16;
    localparam int COLLISION_LEAD = 5;
 +  localparam int SPILL_WAIT_SETTLE = 8;
 +  localparam int STOP_CYCLES = 200;
++  localparam int SINGLE_HOLD_WINDOW = 16;
  
    localparam logic [11:0] ADDR_ID = 12'h000;
    localparam logic [11:0] ADDR_PIC_SIZE = 12'h004;
-@@ -28,6 +30,7 @@
+@@ -28,6 +31,7 @@
  
    localparam logic [31:0] ID_VALUE = 32'h5342_4446;
    localparam logic [31:0] PIC_SIZE_RESET = 32'h0438_0780;
@@ -139,7 +141,7 @@ diff -ruN a/rtl/sb_regs.sv b/rtl/sb_regs.sv
  
    // ports
    logic         clk;
-@@ -172,6 +175,11 @@
+@@ -172,6 +176,13 @@
    longint       fill_total;
    int unsigned  spill_random;
  
@@ -147,11 +149,13 @@ diff -ruN a/rtl/sb_regs.sv b/rtl/sb_regs.sv
 +  longint       spill_hold_cycle;
 +  longint       spill_hold_count;
 +  longint       spill_wait_clear_cycle;
++  bit           spill_single_armed;
++  longint       spill_single_cycle;
 +
    // software thread
    bit           soft_run;
    int           soft_next;
-@@ -624,6 +632,83 @@
+@@ -624,6 +635,83 @@
      end
    endtask
  
@@ -235,7 +239,7 @@ diff -ruN a/rtl/sb_regs.sv b/rtl/sb_regs.sv
    task automatic write_register(input logic [11:0] address, input logic [31:0] data);
      axi_write(address, data, 4'hf, 0, 0, 0);
    endtask
-@@ -631,6 +716,11 @@
+@@ -631,6 +719,11 @@
    task automatic expect_register(input logic [11:0] address, input logic [31:0] value, input string what);
      logic [31:0] data;
      axi_read(address, data, 0);
@@ -247,7 +251,34 @@ diff -ruN a/rtl/sb_regs.sv b/rtl/sb_regs.sv
      if (data !== value) begin
        report_error($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, address, data, value));
      end
-@@ -962,6 +1052,63 @@
+@@ -896,9 +989,11 @@
+     logic [15:0] index;
+     logic [63:0] data;
+     longint ready_time;
++    bit valid_before;
+     spill_ready = 1'b0;
+     stalled = 1'b0;
+     held = '0;
++    valid_before = 1'b0;
+     forever begin
+       @(posedge clk);
+       taken = spill_valid && spill_ready;
+@@ -934,6 +1029,14 @@
+       end
+       spill_random = xorshift(spill_random);
+       spill_ready = (spill_random % 100) < spill_ready_percent;
++
++      // one held edge at the first tail after the port has run empty
++      if (spill_single_armed && spill_valid === 1'b1 && !valid_before) begin
++        spill_ready = 1'b0;
++        spill_single_armed = 1'b0;
++        spill_single_cycle = cycle;
++      end
++      valid_before = spill_valid === 1'b1;
+     end
+   end
+ 
+@@ -962,6 +1065,63 @@
      end
    end
  
@@ -311,7 +342,7 @@ diff -ruN a/rtl/sb_regs.sv b/rtl/sb_regs.sv
    // axi responses hold while they wait
    initial begin
      bit write_stalled;
-@@ -1385,6 +1532,12 @@
+@@ -1385,6 +1545,12 @@
        axi_unlock();
      end
  
@@ -324,7 +355,7 @@ diff -ruN a/rtl/sb_regs.sv b/rtl/sb_regs.sv
      // The queue and its prefetch buffer take 514 tails, and the last two tails of the first CTB row
      // wait at the held spill port in its register and skid. The groups after them have no tail, so the
      // row must still be written and sent to SAO.
-@@ -1408,6 +1561,14 @@
+@@ -1408,6 +1574,14 @@
      wait_case_done();
      expect_status(32'd0, "STATUS after the spill port was held");
  
@@ -339,7 +370,7 @@ diff -ruN a/rtl/sb_regs.sv b/rtl/sb_regs.sv
      // flat areas must not spill at all
      run_flat();
    endtask
-@@ -1451,6 +1612,211 @@
+@@ -1451,6 +1625,266 @@
      expect_status(32'd0, "STATUS after flat pictures");
    endtask
  
@@ -490,7 +521,55 @@ diff -ruN a/rtl/sb_regs.sv b/rtl/sb_regs.sv
 +    axi_unlock();
 +  endtask
 +
-+  // The port is held in mid-traffic, and each reset alone then meets the bit set.
++  // In a stop the packer holds a group, its write buffer two more and the horizontal filter a third.
++  // Released, the port takes the tails of its register, skid and packer and runs empty for four cycles,
++  // and then the next three groups leave the packer on consecutive cycles. One held edge at the first of
++  // their tails puts the second into the skid, so the third waits for exactly one core cycle. The clear
++  // is taken four or five cycles after the release, once the stop's last event has reached the bit, so
++  // without the held edge the bit reads 0.
++  task automatic release_spill_stop(input int phase, input bit single);
++    string what;
++    longint release_cycle;
++
++    what = $sformatf("%s, phase %0d", single ? "one held edge after a stop" : "stop released", phase);
++    spill_ready_percent = 0;
++    wait_spill_stop(what);
++
++    // release in the chosen core cycle of the clk_axi period
++    axi_lock();
++    axi_edge();
++    #(control_ns);
++    wait_cycles(phase);
++    spill_single_cycle = -1;
++    spill_single_armed = single;
++    spill_ready_percent = 100;
++    release_cycle = cycle + 1;
++    axi_edge();
++    axi_write(ADDR_STATUS, STATUS_SPILL_WAIT, 4'hf, 0, 0, 0);
++    while (cycle <= release_cycle + SINGLE_HOLD_WINDOW) begin
++      wait_control();
++    end
++    if (spill_single_armed) begin
++      spill_single_armed = 1'b0;
++      fatal($sformatf("spill wait, %s: no tail reached the port within %0d cycles of the release", what,
++                      SINGLE_HOLD_WINDOW));
++    end
++    if (single) begin
++      $display("spill wait, %s: released at cycle %0d, clear taken %0d cycles and the port held %0d cycles after it",
++               what, release_cycle, write_taken_cycle - release_cycle, spill_single_cycle - release_cycle);
++      expect_spill_wait(STATUS_SPILL_WAIT, what);
++      write_register(ADDR_STATUS, STATUS_SPILL_WAIT);
++      expect_spill_wait(32'd0, {what, ", cleared"});
++    end else begin
++      $display("spill wait, %s: released at cycle %0d, clear taken %0d cycles after it", what, release_cycle,
++               write_taken_cycle - release_cycle);
++      expect_spill_wait(32'd0, what);
++    end
++    axi_unlock();
++  endtask
++
++  // The port is held in mid-traffic, four times released at once, and then until each reset alone meets
++  // the bit set.
 +  task automatic run_spill_wait_resets();
 +    longint from;
 +    longint release_cycle;
@@ -508,6 +587,13 @@ diff -ruN a/rtl/sb_regs.sv b/rtl/sb_regs.sv
 +    axi_lock();
 +    expect_spill_wait(32'd0, "after 32 spills with the port always ready");
 +    axi_unlock();
++
++    // each clk_axi phase, first without and then with the held edge
++    for (int phase = 0; phase < 2; phase++) begin
++      release_spill_stop(phase, 1'b0);
++      release_spill_stop(phase, 1'b1);
++    end
++
 +    spill_ready_percent = 0;
 +    wait_spill_stop("port held in mid-traffic");
 +
@@ -551,13 +637,15 @@ diff -ruN a/rtl/sb_regs.sv b/rtl/sb_regs.sv
    task automatic run_errors();
      sao_ready_percent = 80;
      start_case("errors");
-@@ -2156,6 +2522,9 @@
+@@ -2156,6 +2590,11 @@
      fill_latency_min = 8;
      fill_latency_span = 0;
      fill_total = 0;
 +    spill_hold_cycle = -2 * SPILL_WAIT_SETTLE;
 +    spill_hold_count = 0;
 +    spill_wait_clear_cycle = 0;
++    spill_single_armed = 1'b0;
++    spill_single_cycle = -1;
      progress_cycle = 0;
      shadow_pic_size = PIC_SIZE_RESET;
      shadow_chroma_qp = 32'd0;

@@ -54,3 +54,6 @@ own_checks_grade_placed: fix_source
 views_grade:
 	@$(MAKE) --no-print-directory view_set VIEW_NAME=$(DESIGN_TOP)_1250 VIEW_RESULTS=$(GRADE_RESULTS) \
 	  VIEW_CONFIG=$(GRADE_SIGNOFF_CONFIG)
+
+grade_skew_read: fix_source
+	@$(GRADE_MAKE) skew_read
