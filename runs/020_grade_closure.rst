@@ -84,4 +84,39 @@ core, while the earliest clock pin is an overflow macro on a leaf that the
 tree drives with the strongest buffer. No change was made for it; sign-off's
 clock checks pass.
 
-Run 48 is the recorded whole sign-off of commit a4f0ff8.
+Run 48 is the recorded whole sign-off of commit a4f0ff8, with every own
+fault caught and the footprint equal to ``saddleback_fix``'s:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed     pins, pin_order, ports, outline: 0 changes
+   PASS  goals        4 of 4 items passed     setup_slack_ns 0.039453 (at least 0.025), hold_slack_ns 0.018527 (at least 0.015)
+   PASS  faults       3 of 3 items passed
+   SIGNOFF PASS saddleback_1250: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 48
+   * - setup, func SS / TT / FF
+     - +39.5 / +139.1 / +187.0 ps
+   * - hold, func SS / TT / FF
+     - +47.7 / +30.4 / +18.5 ps
+   * - clock latency, skew, port skew
+     - 355, 36.9, 13.1 ps
+   * - static IR drop, VDD / VSS
+     - 1.62% / 2.03%
+   * - power, workload run
+     - 182.2 mW
+   * - cells after synthesis
+     - 74,047
+   * - lines, branches, mutants, control mutants
+     - 99.2%, 99.0%, 29 of 30, 19 of 20
+
+The views' read of the delivered netlist and parasitics (``make paths``)
+gives the arbiter paths of banks 0 to 3 at +87.7, +128.5, +103.5 and
++101.2 ps and the transpose read at +178.1 ps at worst, against +11.1 and
++150.2 ps in the starting map. The worst path of run 48 at SS runs from the
+fill port (``fill_valid`` to ``fill_ready``), whose 410 ps budget does not
+shrink with the period.

@@ -465,3 +465,43 @@ estimated. Area is the placed standard-cell and macro area.
      - 0 (router)
      - 40,133 (placed)
      - ``019_grade_first_layout.rst``
+   * - 45
+     - 2f88c8d
+     - whole sign-off of run 44's layout; all checks pass but the record, with no row yet
+     - +36.4
+     - 0
+     - +17.9 (FF)
+     - 224 edges over adjusted capacity, all with free tracks
+     - 0
+     - 40,133 (placed)
+     - ``020_grade_closure.rst``
+   * - 46
+     - d0299e7, 3869f98
+     - routed with the macro pin drivers sized (router extraction)
+     - +25.5
+     - 0
+     - +19.9 (FF)
+     - 0
+     - 0 (router)
+     - 40,140 (placed)
+     - ``020_grade_closure.rst``
+   * - 47
+     - a4f0ff8
+     - routed with threshold swaps first and a spare group in every tile (router extraction)
+     - +33.7
+     - 0
+     - +20.5 (FF)
+     - 0
+     - 0 (router)
+     - 40,160 (placed)
+     - ``020_grade_closure.rst``
+   * - 48
+     - a4f0ff8
+     - whole sign-off of ``saddleback_1250``, recorded
+     - +39.5
+     - 0
+     - +18.5 (FF)
+     - 0
+     - 0
+     - 40,160 (placed)
+     - ``020_grade_closure.rst``

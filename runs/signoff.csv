@@ -14,6 +14,21 @@ saddleback,setup_slack_ns,0.083417
 saddleback,synth_cells,73204
 saddleback,timed_endpoints,105644
 saddleback,wire_length_um,1.02683e+06
+saddleback_1250,bench_ctb_cycles,398
+saddleback_1250,bench_workload_end_ns,20397
+saddleback_1250,bench_workload_start_ns,26
+saddleback_1250,cell_area_um2,15635.3
+saddleback_1250,core_area_um2,45644.5
+saddleback_1250,die_area_um2,75557.5
+saddleback_1250,excepted_endpoints,0
+saddleback_1250,exceptions,2
+saddleback_1250,hold_slack_ns,0.018527
+saddleback_1250,period_ns,0.8
+saddleback_1250,power_mw,182.158
+saddleback_1250,setup_slack_ns,0.039453
+saddleback_1250,synth_cells,74047
+saddleback_1250,timed_endpoints,105762
+saddleback_1250,wire_length_um,1.04032e+06
 saddleback_eco,bench_ctb_cycles,398
 saddleback_eco,bench_workload_end_ns,23176
 saddleback_eco,bench_workload_start_ns,29
