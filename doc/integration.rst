@@ -12,7 +12,9 @@ takes ``saddleback_fix``, and one that moves it north takes
 ``saddleback_eco``. ``saddleback``, release 1.2's base, stays the reference
 that the metal change is made against, and a top that holds release 1.2's
 masks of the base layers can take either revision with new masks from M1 to
-M7 and their vias only.
+M7 and their vias only. From release 1.4 a 1.25 GHz grade,
+``saddleback_1250``, is delivered in ``saddleback_fix``'s footprint (see
+1.25 GHz grade at the end of these notes).
 
 
 Clocks and ``axi_phase``
@@ -679,3 +681,62 @@ and every other pin keeps its place, layer and shape. Its functional SDC
 carries the 480 ps and 455 ps budgets, and the arcs of the SAO and decoder
 ports in its timing models follow the moved pins and the repaired paths. Its
 clock tree path is the base's.
+
+
+1.25 GHz grade
+--------------
+
+``saddleback_1250`` is a faster part of the same function as
+``saddleback_fix``, for a top whose core clock runs at 1.25 GHz. It is a
+layout of its own, with its own masks, and not a metal change. Its outline,
+pins, pin layers and shapes, pin order and ports equal ``saddleback_fix``'s,
+so a top places it where it places ``saddleback_fix`` and changes no wire to
+its pins. Sign-off's frozen check compares the footprint with
+``saddleback_fix``'s routed layout, and the views check compares the LEF pins,
+the size and the pin order with ``saddleback_fix``'s views. A top whose core
+clock runs at 1.1 GHz or below takes ``saddleback_fix`` or
+``saddleback_eco``. The ECO revision, with the SAO pins on the north edge, is
+not built for the grade, so a top that moves SAO north has no 1.25 GHz part.
+
+The grade takes ``clk`` at 800 ps and makes ``clk_axi`` at 1,600 ps from it
+with the same clock gate, so the top's AXI clock runs at 625 MHz and
+``axi_phase`` follows it as at 1.1 GHz. Scan shift stays at 100 MHz. Every
+port budget stays the same in picoseconds, as the table under Port timing and
+edges gives (365, 410 and 820 ps), so the block takes the whole of the shorter
+cycle and the top keeps the same time for its wires. The control ports keep
+40% of the period, 320 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``saddleback_1250`` at 1.25 GHz (run 48)
+     - ``saddleback_fix`` at 1.1 GHz (run 39)
+   * - setup slack at SS, promised to the top
+     - at least 25 ps (+39.5 ps in run 48)
+     - at least 50 ps (+83.4 ps)
+   * - hold slack at SS and FF
+     - at least 15 ps (+47.7 and +18.5 ps)
+     - at least 15 ps (+50.1 and +16.7 ps)
+   * - clock latency and skew at the registers
+     - 355 ps, 36.9 ps
+     - 336 ps, 30.4 ps
+   * - power in the workload run
+     - 182.2 mW
+     - 158.9 mW
+   * - static IR drop, VDD and VSS
+     - 1.62% and 2.03%
+     - 1.42% and 1.78%
+
+The grade promises 25 ps of setup slack at SS, not the 50 ps of the 1.1 GHz
+revisions, because the same outline leaves its repair little area and its
+worst paths are logic depth that synthesis at 800 ps only just closes. The
+clock latency is 19 ps longer and the skew 6.5 ps wider than at 1.1 GHz; the
+run records give the branch that causes the skew. The
+macros' power for the IR drop is scaled by 1.25/1.1 (2.85 mW for the 256x128
+macro and 1.14 mW for the others). The views' timing of the delivered netlist
+and parasitics reads +34.9 ps of setup at SS and +19.4 ps of hold
+at FF. The grade's views are made by ``make views_grade`` into
+``build/views/saddleback_1250``, with the file names of the other revisions.
+The clock insertion delay in its timing models is its own, and the top's tree
+must balance to it as described under Timing at the top.
