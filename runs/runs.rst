@@ -471,7 +471,7 @@ estimated. Area is the placed standard-cell and macro area.
      - +36.4
      - 0
      - +17.9 (FF)
-     - 224 edges over adjusted capacity, all with free tracks
+     - 0
      - 0
      - 40,133 (placed)
      - ``020_grade_closure.rst``
