@@ -505,3 +505,43 @@ estimated. Area is the placed standard-cell and macro area.
      - 0
      - 40,160 (placed)
      - ``020_grade_closure.rst``
+   * - 49
+     - 7def08a
+     - release run of ``saddleback`` from a clean clone beside the lock
+     - +83.4
+     - 0
+     - +16.7 (FF)
+     - 0
+     - 0
+     - 40,661
+     - ``021_release.rst``
+   * - 50
+     - 7def08a
+     - release run of ``saddleback_fix`` beside run 49
+     - +83.4
+     - 0
+     - +16.7 (FF)
+     - 0
+     - 0
+     - 40,661
+     - ``021_release.rst``
+   * - 51
+     - 7def08a
+     - release run of ``saddleback_eco`` after run 49
+     - +83.4
+     - 0
+     - +16.6 (FF)
+     - 0
+     - 0
+     - 40,701
+     - ``021_release.rst``
+   * - 52
+     - 7def08a
+     - release run of ``saddleback_1250`` after run 50
+     - +39.5
+     - 0
+     - +18.5 (FF)
+     - 0
+     - 0
+     - 40,160 (placed)
+     - ``021_release.rst``
