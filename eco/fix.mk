@@ -1,12 +1,12 @@
 FIX_RESULTS ?= build/saddleback_fix
 FIX_SOURCE ?= build/fix_source
-FIX_PATCH = eco/spill_wait.patch
+FIX_PATCHES = eco/spill_wait.patch eco/short_reset_region.patch
 FIX_SIGNOFF_CONFIG ?= signoff/saddleback_fix.toml
 FIX_RTL_FILES = $(patsubst rtl/%,$(FIX_SOURCE)/rtl/%,$(RTL_FILES))
 
 F := $(FIX_RESULTS)
 FIX_COPY = rm -rf $(FIX_SOURCE)/rtl $(FIX_SOURCE)/tb && cp -r rtl tb $(FIX_SOURCE)/ && \
-	patch -s -p1 -d $(FIX_SOURCE) < $(FIX_PATCH)
+	for change in $(FIX_PATCHES); do patch -s -p1 -d $(FIX_SOURCE) < $$change || exit 1; done
 
 fix_timed = @mkdir -p $(F)/logs $(F)/reports && start=$$(date +%s) && \
 	{ $(2) > $(F)/logs/$(1).log 2>&1 || { tail -n 30 $(F)/logs/$(1).log; exit 1; }; } && \
@@ -15,7 +15,7 @@ fix_timed = @mkdir -p $(F)/logs $(F)/reports && start=$$(date +%s) && \
 .PHONY: fix_source fix_synth
 
 # the frozen RTL and testbench, copied and patched with the change
-$(FIX_SOURCE)/source.stamp: $(RTL_FILES) $(wildcard tb/*.sv tb/*/*.sv) $(FIX_PATCH) FORCE
+$(FIX_SOURCE)/source.stamp: $(RTL_FILES) $(wildcard tb/*.sv tb/*/*.sv) $(FIX_PATCHES) FORCE
 	$(call content_stamp,$(FIX_COPY))
 
 $(FIX_SOURCE)/patched: $(FIX_SOURCE)/source.stamp
