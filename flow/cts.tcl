@@ -54,6 +54,30 @@ if {[llength $port_buffers]} {
   set_dont_touch [get_cells $port_buffers]
 }
 
+# Registers that a settings file's clock gate clocks, placed far from it by their loads, are moved
+# beside it, because the tree balances the gate's whole branch and an outlier makes the gate's own
+# clock early against its enable.
+if {[info exists gated_register_reach]} {
+  foreach {name reach} $gated_register_reach {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} {
+      error "clock gate $name is not in the design"
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set limit [expr {$reach * [$block getDbUnitsPerMicron]}]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set register [$iterm getInst]
+      lassign [$register getLocation] x y
+      if {abs($x - $gate_x) + abs($y - $gate_y) <= $limit} continue
+      puts "register [$register getName] of $name moved from $x $y"
+      $register setLocation $gate_x $gate_y
+      $register setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -sink_clustering_size $clock_sink_cluster
 
@@ -88,6 +112,28 @@ foreach line [split [string trimright [read $order] \n] \n] {
 }
 close $order
 
+proc inverter_pair_head {net} {
+  set second ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set second [$iterm getInst]
+    }
+  }
+  if {$second eq "" || ![string match INV* [[$second getMaster] getName]]} {
+    return NULL
+  }
+  set middle [[$second findITerm A] getNet]
+  if {[llength [$middle getITerms]] != 2} {
+    return NULL
+  }
+  foreach iterm [$middle getITerms] {
+    if {[$iterm isOutputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
 set order [open $results_dir/scan_chains_cts.txt w]
 set leaf_links 0
 dict for {chain flops} $chains {
@@ -118,6 +164,10 @@ dict for {chain flops} $chains {
         set buffer [$iterm getInst]
       }
     }
+  }
+  # or turn it into a pair of inverters, whose first one then takes the chain
+  if {$buffer eq "NULL"} {
+    set buffer [inverter_pair_head [[$block findBTerm scan_out\[$chain\]] getNet]]
   }
   if {$buffer eq "NULL"} {
     error "no buffer drives scan_out\[$chain\]"

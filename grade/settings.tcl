@@ -28,3 +28,9 @@ set max_utilization 58
 set macro_pin_slew_aim 180
 set macro_control_slew_aim 100
 set macro_pin_buffer BUFx4f_ASAP7_75t_L
+
+# The output stage's port clock gate clocks the 178 SAO registers along the east edge. Placement put
+# the two picture-index bits among them 200 um west, by their loads, so the tree started the gate's
+# branch 230 ps early and the path from sao_ready to the gate's enable kept 3 ps. Its registers stay
+# within 120 um of it, which the SAO registers along the edge are.
+set gated_register_reach {u_output/u_port_clock_gate/u_icg 120}
