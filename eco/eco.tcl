@@ -172,6 +172,17 @@ destroy_wires [dict values $nets]
 puts "nets routed again: [dict size $nets]"
 global_route -end_incremental -congestion_report_file $reports_dir/eco_global_route_congestion.rpt
 
+# The router may rip up a neighbouring net to clear a violation by a moved cell, so every held net
+# whose pins the ECO leaves alone is made special for the route, which keeps its wires.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] && ![$net isSpecial] && ![dict exists $nets [$net getName]]} {
+    $net setSpecial
+    lappend held_nets $net
+  }
+}
+puts "held nets kept as special: [llength $held_nets]"
+
 # A pin without an access point (DRT-1231) can stop the route on a net that the ECO did not touch:
 # that net's wires and those of its cell are taken off too, and the route runs again.
 for {set attempt 1} {1} {incr attempt} {
@@ -195,6 +206,9 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "DRT-1231 on [llength $blocked] nets, routing again"
   destroy_wires $blocked
+}
+foreach net $held_nets {
+  $net clearSpecial
 }
 if {[info exists ::env(ECO_REPAIR_TCL)]} {
   source $::env(ECO_REPAIR_TCL)
