@@ -53,11 +53,12 @@ mutant-proofs:
 	python3 tests/mutants/prove_equivalent.py
 
 # what CI runs
-ci: model-test bench bench_fix ci_flow own_checks_placed grade_ci_flow own_checks_grade_placed
+ci: model-test bench bench_fix ci_flow own_checks_placed fix_ci_flow own_checks_fix_placed grade_ci_flow \
+	own_checks_grade_placed
 
 # The four levels to GDS and their views, then three lanes side by side: the base's whole sign-off
-# followed by the ECO's, the fixed base's whole sign-off started later and followed by the 1.25 GHz
-# grade's, and every own check. At most two whole sign-offs run at a time. Every step runs even
+# followed by the ECO's, the changed revision's whole sign-off started later and followed by the
+# 1.25 GHz grade's, and every own check. At most two whole sign-offs run at a time. Every step runs even
 # when one before it fails, so that every figure is printed. SIGNOFF_FLAGS takes --record or --release.
 SIGNOFF_THREADS ?= 6
 SIGNOFF_FLAGS ?=
@@ -72,8 +73,8 @@ signoff_step = start=$$(date +%s); $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1; step_st
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS); status=0; \
-	$(call signoff_step,layout,$(MAKE) --no-print-directory layout fix fix_gds eco eco_gds grade views views_fix views_eco \
-	  views_grade) || status=1; \
+	$(call signoff_step,layout,$(MAKE) --no-print-directory layout check_base fix fix_gds eco eco_gds grade views views_fix \
+	  views_eco views_grade) || status=1; \
 	( lane=0; \
 	  $(call signoff_step,signoff_base,signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)) || lane=1; \
 	  $(call signoff_step,signoff_eco,signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_THREADS)) || lane=1; \
@@ -84,13 +85,13 @@ signoff:
 	  exit $$lane ) & fixed=$$!; \
 	( lane=0; \
 	  $(call signoff_step,own_checks,$(MAKE) --no-print-directory own_checks SIM_THREADS=2) || lane=1; \
-	  $(call signoff_step,fix_checks,$(MAKE) --no-print-directory fix_equivalence fix_layers) || lane=1; \
+	  $(call signoff_step,fix_checks,$(MAKE) --no-print-directory fix_equivalence) || lane=1; \
 	  $(call signoff_step,own_checks_fix,$(MAKE) --no-print-directory own_checks_fix SIM_THREADS=2) || lane=1; \
 	  $(call signoff_step,eco_checks,$(MAKE) --no-print-directory eco_clock_tree eco_macros eco_equivalence) || lane=1; \
 	  $(call signoff_step,own_checks_eco,$(MAKE) --no-print-directory own_checks_eco SIM_THREADS=2) || lane=1; \
-	  $(call signoff_step,grade_checks,$(MAKE) --no-print-directory grade_equivalence macro_pins) || lane=1; \
+	  $(call signoff_step,grade_checks,$(MAKE) --no-print-directory grade_equivalence) || lane=1; \
 	  $(call signoff_step,own_checks_grade,$(MAKE) --no-print-directory own_checks_grade SIM_THREADS=2) || lane=1; \
-	  $(call signoff_step,check_views,$(MAKE) --no-print-directory check_views) || lane=1; \
+	  $(call signoff_step,check_views,$(MAKE) --no-print-directory check_views macro_pins) || lane=1; \
 	  $(call signoff_step,views_timing,$(MAKE) --no-print-directory views_timing) || lane=1; \
 	  exit $$lane ) & own=$$!; \
 	wait $$base || status=1; wait $$fixed || status=1; wait $$own || status=1; \

@@ -45,14 +45,13 @@ $(E)/final.gds: $(E)/gds.stamp
 
 eco_gds: $(E)/final.gds
 
-# Equivalence of the routed ECO netlist, before fill, with the RTL of its base, which is the frozen
-# RTL with the change's patch. The base's synthesized netlist and hints stand for the RTL side,
-# since the ECO changes no function, and the base's map pairs the used spare flops.
+# Equivalence of the routed ECO netlist, before fill, with the changed RTL. The base's synthesized
+# netlist and hints stand for the RTL side, since the ECO changes no function.
 ECO_EQUIVALENCE = rm -rf $(E)/synth_hints && cp -L $(ECO_BASE)/synth.v $(E)/synth.v && \
 	cp -rL $(ECO_BASE)/synth_hints $(E)/synth_hints && \
-	EQUIVALENCE_SPARE_MAP=$(ECO_BASE)/fix_map.txt $(EQUIVALENCE_RUN) $(E) $(DESIGN_TOP) $(E)/routed.v $(ECO_RTL_FILES)
+	$(EQUIVALENCE_RUN) $(E) $(DESIGN_TOP) $(E)/routed.v $(ECO_RTL_FILES)
 
-$(E)/equivalence.stamp: $(E)/routed.v $(ECO_BASE)/synth.v $(ECO_BASE)/fix_map.txt $(ECO_RTL_FILES) tools/equivalence.sh \
+$(E)/equivalence.stamp: $(E)/routed.v $(ECO_BASE)/synth.v $(ECO_RTL_FILES) tools/equivalence.sh \
 		scripts/drop_spares.py FORCE
 	$(call content_stamp,$(ECO_EQUIVALENCE))
 

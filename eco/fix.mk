@@ -8,10 +8,6 @@ F := $(FIX_RESULTS)
 FIX_COPY = rm -rf $(FIX_SOURCE)/rtl $(FIX_SOURCE)/tb && cp -r rtl tb $(FIX_SOURCE)/ && \
 	for change in $(FIX_PATCHES); do patch -s -p1 -d $(FIX_SOURCE) < $$change || exit 1; done
 
-fix_timed = @mkdir -p $(F)/logs $(F)/reports && start=$$(date +%s) && \
-	{ $(2) > $(F)/logs/$(1).log 2>&1 || { tail -n 30 $(F)/logs/$(1).log; exit 1; }; } && \
-	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(F)/stage_times.txt
-
 .PHONY: fix_source fix_synth
 
 # the frozen RTL and testbench, copied and patched with the change
@@ -26,88 +22,79 @@ $(FIX_RTL_FILES) $(FIX_SOURCE)/tb/saddleback_tb.sv: $(FIX_SOURCE)/patched
 
 fix_source: $(FIX_SOURCE)/patched
 
-# synthesis of the changed RTL, which stands for it in equivalence and sign-off
-$(F)/synth.stamp: $(FIX_RTL_FILES) tools/synth.tcl constraints/func.sdc FORCE
-	$(call content_stamp,$(SYNTH_RUN) $(DESIGN_TOP) $(FIX_RTL_FILES))
-
-$(F)/synth.v: $(F)/synth.stamp
-	$(call fix_timed,synth,$(SYNTH_RUN) $(F) $(DESIGN_TOP) constraints/func.sdc $(FIX_RTL_FILES))
-
-fix_synth: $(F)/synth.v
-
-# The change starts from release 1.2's routed base. The committed checksums of its routed DEF and
-# netlists show that make rebuilt that base; the GDS is left out, since its writer stamps the time,
-# and is checked through the DEF that it is streamed from.
+# Release 1.2's routed base, which the base level must still rebuild to: the committed checksums of
+# its routed DEF and netlists. The GDS is left out, since its writer stamps the time, and is checked
+# through the DEF that it is streamed from.
 BASE_CHECKSUMS = eco/base_checksums.txt
 BASE_CHECKED_FILES = $(R)/final.def $(R)/final.v $(R)/final_power.v $(R)/synth.v
 
-.PHONY: base_checksums check_base fix fix_gds
+.PHONY: base_checksums check_base
 
 base_checksums: $(BASE_CHECKED_FILES)
 	@{ echo "# release 1.2's routed base, written by make base_checksums"; sha256sum $(BASE_CHECKED_FILES); } > $(BASE_CHECKSUMS)
 	@cat $(BASE_CHECKSUMS)
 
-$(F)/base_checked: $(BASE_CHECKSUMS) $(BASE_CHECKED_FILES)
-	@mkdir -p $(@D)
+$(R)/base_checked: $(BASE_CHECKSUMS) $(BASE_CHECKED_FILES)
 	@grep -v '^#' $(BASE_CHECKSUMS) | sha256sum --check --strict || \
-	  { echo "the rebuilt base differs from release 1.2's, which the change starts from"; exit 1; }
+	  { echo "the rebuilt base differs from release 1.2's"; exit 1; }
 	@touch $@
 
-check_base: $(F)/base_checked
+check_base: $(R)/base_checked
 
-# the metal change on the routed base: spares connected, changed nets routed, other wires held
-FIX_RUN = BASE_RESULTS=$(R) RESULTS_DIR=$(F) REPORTS_DIR=$(F)/reports PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOW_THREADS=$(FLOW_THREADS) $(LAYOUT_RUN) eco/fix.tcl
+# The changed RTL laid out afresh at 1.1 GHz by the base's flow, in the base's outline and pins, with
+# settings of its own, in a make of its own. The metal change of releases 1.3 and 1.4 (eco/fix.tcl
+# with eco/fix_settings.tcl and eco/fix_checks.tcl) is kept in the tree but is no longer built.
+FIX_SETTINGS = eco/fix_layout_settings.tcl
+FIX_MAKE = $(MAKE) --no-print-directory DESIGN_RESULTS=$(FIX_RESULTS) SYNTH_RTL_FILES="$(FIX_RTL_FILES)" \
+	FLOW_SETTINGS=$(FIX_SETTINGS) SIGNOFF_CONFIG=$(FIX_SIGNOFF_CONFIG) \
+	SIGNOFF_EARLY_OUT=build/signoff/saddleback_fix.early OWN_CHECKS_OUT=build/ownchecks/saddleback_fix
 
-$(F)/fix.stamp: $(F)/base_checked $(R)/detail_route.odb eco/fix.tcl eco/fix_settings.tcl eco/fix_checks.tcl \
-		eco/checks.tcl $(FLOW_COMMON) FORCE
-	$(call content_stamp,$(FIX_RUN))
+.PHONY: fix fix_gds fix_placed fix_ci_flow fix_equivalence own_checks_fix own_checks_fix_placed fix_skew_read
 
-$(F)/detail_route.odb: $(F)/fix.stamp
-	@rm -f $@
-	$(call fix_timed,fix,$(FIX_RUN))
+fix_synth: fix_source
+	@$(FIX_MAKE) synth
 
-$(F)/final.def $(F)/final.v $(F)/final_power.v $(F)/fix_map.txt: $(F)/detail_route.odb
+fix_placed: fix_source
+	@$(FIX_MAKE) placed
 
-# the change keeps every pin, so the base's pin order stands
-$(F)/pin_order.txt: $(R)/pin_order.txt
-	cp $< $@
+fix: fix_source
+	@$(FIX_MAKE) routed
 
-FIX_GDS_MERGE = python3 scripts/merge_gds.py --def $(F)/final.def --top $(DESIGN_TOP) \
-	--tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(ECO_LEF) \
-	--gds $(foreach vt,$(CELL_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
-	--allow-empty 'fakeram.*' --out $(F)/final.gds
+fix_gds: fix_source
+	@$(FIX_MAKE) layout
 
-$(F)/gds.stamp: $(F)/final.def scripts/merge_gds.py FORCE
-	$(call content_stamp,$(FIX_GDS_MERGE))
+fix_ci_flow: fix_source
+	@$(FIX_MAKE) ci_flow
 
-$(F)/final.gds: $(F)/gds.stamp
-	$(call fix_timed,gds,$(FIX_GDS_MERGE))
+# the routed netlist against its own synthesis register by register, and that synthesis against
+# the changed RTL
+FIX_EQUIVALENCE = $(EQUIVALENCE_RUN) $(F) $(DESIGN_TOP) $(F)/final.v $(FIX_RTL_FILES)
 
-fix: $(F)/detail_route.odb $(F)/final.def
-fix_gds: $(F)/final.gds
-
-# equivalence of the changed layout's netlist with the changed RTL, the used spares paired by the map
-FIX_EQUIVALENCE = EQUIVALENCE_SPARE_MAP=$(F)/fix_map.txt $(EQUIVALENCE_RUN) $(F) $(DESIGN_TOP) $(F)/final.v $(FIX_RTL_FILES)
-
-$(F)/equivalence.stamp: $(F)/final.v $(F)/synth.v $(F)/fix_map.txt $(FIX_RTL_FILES) tools/equivalence.sh \
+$(F)/routed_equivalence.stamp: $(F)/final.v $(F)/synth.v $(FIX_RTL_FILES) tools/equivalence.sh \
 		scripts/drop_spares.py FORCE
 	$(call content_stamp,$(FIX_EQUIVALENCE))
 
-$(F)/equivalence.pass: $(F)/equivalence.stamp
-	@rm -f $@
-	$(call fix_timed,equivalence,$(FIX_EQUIVALENCE))
+$(F)/routed_equivalence.pass: $(F)/routed_equivalence.stamp
+	@rm -f $@ && mkdir -p $(F)/logs
+	@$(FIX_EQUIVALENCE) > $(F)/logs/routed_equivalence.log 2>&1 || \
+	  { tail -n 30 $(F)/logs/routed_equivalence.log; exit 1; }
+	@grep -ho "Verdict: [A-Z]* (exit [0-9]*)[^,]*" $(F)/logs/routed_equivalence.log
 	@touch $@
 
-.PHONY: fix_equivalence own_checks_fix
-fix_equivalence: $(F)/equivalence.pass
+fix_equivalence: fix_source
+	@$(MAKE) --no-print-directory $(F)/routed_equivalence.pass
 
-# the change keeps the base's scan chains
 own_checks_fix:
-	$(call own_checks_run,--chains $(R)/scan_chains_cts.txt,fix,$(F),--results $(R) --fix $(F))
+	@$(FIX_MAKE) own_checks
 
-# the layers and cut layers whose shapes the change alters, for the mask order
-.PHONY: fix_layers
-fix_layers: $(R)/final.def $(F)/final.def
-	@mkdir -p $(F)/reports
-	python3 scripts/metal_layers.py $(R)/final.def $(F)/final.def --out $(F)/reports/fix_layers.rpt
+own_checks_fix_placed: fix_source
+	@$(FIX_MAKE) own_checks_placed
+
+fix_skew_read: fix_source
+	@$(FIX_MAKE) skew_read
+
+# the ECO and the views take the changed layout's results from its own make
+ifneq ($(DESIGN_RESULTS),$(FIX_RESULTS))
+$(F)/detail_route.odb $(F)/final.def $(F)/final.v $(F)/final_power.v $(F)/pin_order.txt $(F)/synth.v: fix_source
+	@$(FIX_MAKE) routed
+endif

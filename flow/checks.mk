@@ -21,6 +21,6 @@ own_checks:
 own_checks_placed: $(R)/placed.def
 	$(call own_checks_run,--placed,placed)
 
-# the ECO keeps the base's scan chains
+# the ECO keeps its base's scan chains
 own_checks_eco:
-	$(call own_checks_run,--chains $(R)/scan_chains_cts.txt,eco,$(ECO_RESULTS))
+	$(call own_checks_run,--chains $(ECO_BASE)/scan_chains_cts.txt,eco,$(ECO_RESULTS))

@@ -23,11 +23,12 @@ views_fix:
 views_eco:
 	@$(MAKE) --no-print-directory view_set VIEW_NAME=$(DESIGN_TOP)_eco VIEW_RESULTS=$(VIEWS_ECO_RESULTS) VIEW_CONFIG=$(VIEWS_ECO_CONFIG)
 
-# every revision whose layout or views exist is checked, and the 1.25 GHz grade keeps the fixed
-# base's footprint
+# every revision whose layout or views exist is checked, the changed revision keeps the base's
+# footprint and the 1.25 GHz grade keeps the changed revision's
 check_views:
 	@status=0; checked=0; \
-	for revision in "$(DESIGN_TOP) $(VIEWS_RESULTS)" "$(DESIGN_TOP)_fix $(VIEWS_FIX_RESULTS)" "$(DESIGN_TOP)_eco $(VIEWS_ECO_RESULTS)" \
+	for revision in "$(DESIGN_TOP) $(VIEWS_RESULTS)" "$(DESIGN_TOP)_fix $(VIEWS_FIX_RESULTS) --same-pins-as $(VIEWS_DIR)/$(DESIGN_TOP)" \
+	    "$(DESIGN_TOP)_eco $(VIEWS_ECO_RESULTS)" \
 	    "$(DESIGN_TOP)_1250 $(VIEWS_GRADE_RESULTS) --same-pins-as $(VIEWS_DIR)/$(DESIGN_TOP)_fix"; do \
 	  set -- $$revision; \
 	  if [ -d $(VIEWS_DIR)/$$1 ] || [ -f $$2/final.def ]; then \
@@ -58,7 +59,7 @@ views_timing:
 
 # Slew at every macro input pin at SS, against the macros' range (the last index of their tables
 # and their default_max_transition), which the timer does not count at input pins. The 1.25 GHz
-# grade is held to it.
+# grade is held to it, and the other revisions can be read with MACRO_PIN_NAMES.
 MACRO_PIN_NAMES ?= $(DESIGN_TOP)_1250
 MACRO_PIN_SLEW_LIMIT = 227
 

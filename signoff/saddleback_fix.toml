@@ -36,19 +36,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# The change is made in metal on the routed base of release 1.2: the same cells in the same places,
-# fill included, the same clock tree, pins, ports and outline, and the power-only layers and their
-# vias untouched.
+# The changed RTL is laid out afresh in the base's footprint, so that a top can place either: the
+# same outline, pins, pin order and ports as release 1.2's routed base.
 [frozen]
 start = "$base/final.def"
-keep = ["base_layers", "clock_tree", "pins", "pin_order", "ports", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
+keep = ["pins", "pin_order", "ports", "outline"]
+reason = "the changed RTL is laid out afresh in release 1.2's footprint, which every top of the block places"
 
-# the nets that the change touches: 17 new nets (14 of its gates, 3 of its repeaters), 3 spare flops'
-# scan outputs that now also feed logic, 15 existing nets tapped or split and 7 spare groups' tie nets
+# setup margin that the block promises to a top, as the integration notes state
 [[goal]]
-figure = "nets_rerouted"
-max = 42
+figure = "setup_slack_ns"
+min = 0.050
 
 # hold margin that the top can rely on, kept inside the block because flat timing at the top reads
 # hold a few ps worse than the block's own sign-off
@@ -134,38 +132,40 @@ sources.VSS = [
 ]
 
 
-# faults planted in the change's own checks
+# faults planted in the revision's own checks
 
 [[fault]]
-name = "base_not_release_12"
-build = "python3 tests/faults/move_component.py build/saddleback/final.def spare_g012_nand2_0 --dx 0.54"
-command = "make check_base -o build/saddleback/detail_route.odb -o build/saddleback/synth.v"
-says = "the rebuilt base differs from release 1.2's"
-needs = ["build/saddleback/final.def", "build/saddleback/final.v", "build/saddleback/final_power.v",
-         "build/saddleback/synth.v"]
+name = "fix_utilization_ceiling_55"
+build = "echo 'set max_utilization 55' >> eco/fix_layout_settings.tcl"
+command = "python3 scripts/check_targets.py --results build/saddleback_fix --settings flow/settings.tcl eco/fix_layout_settings.tcl"
+says = "FAIL utilization"
+needs = ["build/saddleback_fix/final.def", "build/saddleback_fix/final.v"]
 
 [[fault]]
-name = "fix_hold_aim_200"
-patch = "tests/faults/fix_hold_aim_200.patch"
-command = "make fix FIX_RESULTS=build/faults/fix -o build/saddleback/detail_route.odb -o build/saddleback/synth.v"
-says = "the change misses"
-needs = ["build/saddleback/detail_route.odb", "build/saddleback/final.def", "build/saddleback/final.v",
-         "build/saddleback/final_power.v", "build/saddleback/synth.v"]
+name = "fix_lef_pin_missing"
+build = "sed -i '/^  PIN sao_valid$/,/^  END sao_valid$/d' build/views/saddleback_fix/saddleback.lef"
+command = "python3 scripts/check_views.py --views build/views/saddleback_fix --results build/saddleback_fix --same-pins-as build/views/saddleback"
+says = "against build/views/saddleback: 1 pins missing, first sao_valid"
+needs = ["build/saddleback_fix/final.def", "build/views/saddleback_fix/saddleback.gds",
+         "build/views/saddleback_fix/saddleback.lef", "build/views/saddleback_fix/saddleback.v",
+         "build/views/saddleback_fix/saddleback_power.v", "build/views/saddleback_fix/pin_order.txt",
+         "build/views/saddleback_fix/saddleback_scan.txt", "build/views/saddleback_fix/saddleback_SS.lib",
+         "build/views/saddleback_fix/saddleback_TT.lib", "build/views/saddleback_fix/saddleback_FF.lib",
+         "build/views/saddleback_fix/saddleback_SS.spef", "build/views/saddleback_fix/saddleback_FF.spef",
+         "build/views/saddleback_fix/saddleback_func.sdc", "build/views/saddleback_fix/saddleback_shift.sdc",
+         "build/views/saddleback/saddleback.gds", "build/views/saddleback/saddleback.lef",
+         "build/views/saddleback/saddleback.v", "build/views/saddleback/saddleback_power.v",
+         "build/views/saddleback/pin_order.txt", "build/views/saddleback/saddleback_scan.txt",
+         "build/views/saddleback/saddleback_SS.lib", "build/views/saddleback/saddleback_TT.lib",
+         "build/views/saddleback/saddleback_FF.lib", "build/views/saddleback/saddleback_SS.spef",
+         "build/views/saddleback/saddleback_FF.spef", "build/views/saddleback/saddleback_func.sdc",
+         "build/views/saddleback/saddleback_shift.sdc"]
 
 [[fault]]
-name = "map_names_wrong_spare"
-build = "python3 tests/faults/rename_map_spare.py build/saddleback_fix/fix_map.txt event_tail spare_g012_nand2_0"
-command = "python3 scripts/check_spares.py --results build/saddleback --fix build/saddleback_fix"
-says = "but not in the map"
-needs = ["build/saddleback/final.def", "build/saddleback/final.v", "build/saddleback/spares.txt",
-         "build/saddleback/scan_chains_cts.txt", "build/saddleback_fix/final.def", "build/saddleback_fix/final.v",
-         "build/saddleback_fix/fix_map.txt"]
-
-[[fault]]
-name = "scan_view_used_spare_unmarked"
-build = "python3 tests/faults/mark_scan_flop.py build/views/saddleback_fix/saddleback_scan.txt spare_g010_sdf_0 yes"
+name = "fix_scan_view_flops_swapped"
+build = "python3 tests/faults/swap_scan_flops.py build/views/saddleback_fix/saddleback_scan.txt 3 10"
 command = "python3 scripts/check_views.py --views build/views/saddleback_fix --results build/saddleback_fix"
-says = "is marked yes, the netlist gives used"
+says = "saddleback_scan.txt: chain 3 differs from the netlist"
 needs = ["build/saddleback_fix/final.def", "build/views/saddleback_fix/saddleback.gds",
          "build/views/saddleback_fix/saddleback.lef", "build/views/saddleback_fix/saddleback.v",
          "build/views/saddleback_fix/saddleback_power.v", "build/views/saddleback_fix/pin_order.txt",
@@ -173,3 +173,12 @@ needs = ["build/saddleback_fix/final.def", "build/views/saddleback_fix/saddlebac
          "build/views/saddleback_fix/saddleback_TT.lib", "build/views/saddleback_fix/saddleback_FF.lib",
          "build/views/saddleback_fix/saddleback_SS.spef", "build/views/saddleback_fix/saddleback_FF.spef",
          "build/views/saddleback_fix/saddleback_func.sdc", "build/views/saddleback_fix/saddleback_shift.sdc"]
+
+# the footprint that the frozen check compares with is release 1.2's base, rebuilt by make
+[[fault]]
+name = "base_not_release_12"
+build = "python3 tests/faults/move_component.py build/saddleback/final.def spare_g012_nand2_0 --dx 0.54"
+command = "make check_base -o build/saddleback/detail_route.odb -o build/saddleback/synth.v"
+says = "the rebuilt base differs from release 1.2's"
+needs = ["build/saddleback/final.def", "build/saddleback/final.v", "build/saddleback/final_power.v",
+         "build/saddleback/synth.v"]
