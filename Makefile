@@ -93,6 +93,7 @@ signoff:
 	  $(call signoff_step,own_checks_grade,$(MAKE) --no-print-directory own_checks_grade SIM_THREADS=2) || lane=1; \
 	  $(call signoff_step,check_views,$(MAKE) --no-print-directory check_views macro_pins) || lane=1; \
 	  $(call signoff_step,views_timing,$(MAKE) --no-print-directory views_timing) || lane=1; \
+	  $(call signoff_step,views_top,$(MAKE) --no-print-directory views_top) || lane=1; \
 	  exit $$lane ) & own=$$!; \
 	wait $$base || status=1; wait $$fixed || status=1; wait $$own || status=1; \
 	cat $(SIGNOFF_LOGS)/times.txt; \

@@ -11,7 +11,7 @@ VIEW_CORNERS = SS TT FF
 VIEW_SPEF_CORNERS = SS FF
 VIEW_MODES = func shift
 
-.PHONY: views views_fix views_eco view_set check_views views_timing paths macro_pins
+.PHONY: views views_fix views_eco view_set check_views views_timing views_top paths macro_pins
 
 # each revision is made by the same rules in a make of its own
 views:
@@ -57,6 +57,20 @@ views_timing:
 	done; \
 	exit $$status
 
+# A top of one instance of the block, timed against each level's timing models at every corner, at
+# the clocks and port budgets of the level's limits and with the constraints that the views give a
+# top. The block's own figures are printed beside where views_timing has run.
+VIEWS_TOP_NAMES ?= $(VIEWS_TIMING_NAMES)
+
+views_top:
+	@status=0; \
+	for name in $(VIEWS_TOP_NAMES); do \
+	  python3 scripts/views_top.py --name $$name --views $(VIEWS_DIR)/$$name --limits signoff/$$name.limits.toml \
+	    --work $(VIEWS_DIR)/work/top/$$name --platform $(PLATFORM_DIR) --block-timing $(VIEWS_DIR)/work/timing \
+	    --corners $(VIEW_CORNERS) || status=1; \
+	done; \
+	exit $$status
+
 # Slew at every macro input pin at SS, against the macros' range (the last index of their tables
 # and their default_max_transition), which the timer does not count at input pins. The 1.25 GHz
 # grade is held to it, and the other revisions can be read with MACRO_PIN_NAMES.
@@ -95,6 +109,7 @@ VIEW_DB := $(VIEW_RESULTS)/$(VIEWS_DATABASE)
 VIEW_COMMON = flow/views.tcl flow/settings.tcl flow/checks.tcl flow/libraries.tcl
 VIEW_COPIES = $(V)/$(DESIGN_TOP).gds $(V)/$(DESIGN_TOP).v $(V)/$(DESIGN_TOP)_power.v
 VIEW_FILES = $(VIEW_COPIES) $(V)/$(DESIGN_TOP).lef $(V)/pin_order.txt $(V)/$(DESIGN_TOP)_scan.txt \
+	$(V)/$(DESIGN_TOP)_top.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(V)/$(DESIGN_TOP)_$(corner).lib) \
 	$(foreach corner,$(VIEW_SPEF_CORNERS),$(V)/$(DESIGN_TOP)_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(V)/$(DESIGN_TOP)_$(mode).sdc)
@@ -128,6 +143,11 @@ $(W)/final%.stamp: $(VIEW_RESULTS)/final% FORCE
 $(VIEW_COPIES): $(V)/$(DESIGN_TOP)%: $(W)/final%.stamp
 	@mkdir -p $(@D)
 	cp $(VIEW_RESULTS)/final$* $@
+
+# constraints that a top sources for its instances of the block
+$(V)/$(DESIGN_TOP)_top.sdc: constraints/top.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 
 # abstract
 $(W)/abstract.stamp: $(VIEW_DB) flow/views_abstract.tcl $(VIEW_COMMON) FORCE

@@ -33,7 +33,7 @@ def view_files(views):
     names = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}_power.v", "pin_order.txt", f"{TOP}_scan.txt"]
     names += [f"{TOP}_{corner}.lib" for corner in MODEL_CORNERS]
     names += [f"{TOP}_{corner}.spef" for corner in SPEF_CORNERS]
-    names += [f"{TOP}_{mode}.sdc" for mode in MODES]
+    names += [f"{TOP}_{mode}.sdc" for mode in MODES] + [f"{TOP}_top.sdc"]
     return {name: os.path.join(views, name) for name in names}
 
 
@@ -497,8 +497,7 @@ def check(views, results, shift_out=None):
     compare(faults, f"{TOP}_power.v", read_netlist_ports(files[f"{TOP}_power.v"]), directions)
 
     # constraints and parasitics
-    for mode in MODES:
-        name = f"{TOP}_{mode}.sdc"
+    for name in [f"{TOP}_{mode}.sdc" for mode in MODES] + [f"{TOP}_top.sdc"]:
         references = outside_references(files[name], views)
         for reference in references[:SHOWN]:
             faults.append(f"{name}:{reference}")
