@@ -168,6 +168,5 @@ name = "spare_moved_by_eco"
 build = "python3 tests/faults/move_component.py build/saddleback_eco/final.def spare_ --prefix --dx 0.54"
 command = "python3 scripts/check_spares.py --results build/saddleback_fix --eco build/saddleback_eco"
 says = "differs from the base"
-needs = ["build/saddleback/final.def", "build/saddleback/final.v", "build/saddleback/spares.txt",
-         "build/saddleback/scan_chains_cts.txt", "build/saddleback_fix/final.def", "build/saddleback_fix/final.v",
-         "build/saddleback_fix/fix_map.txt", "build/saddleback_eco/final.def", "build/saddleback_eco/final.v"]
+needs = ["build/saddleback_fix/final.def", "build/saddleback_fix/final.v", "build/saddleback_fix/spares.txt",
+         "build/saddleback_fix/scan_chains_cts.txt", "build/saddleback_eco/final.def", "build/saddleback_eco/final.v"]
