@@ -12,3 +12,8 @@ set setup_swaps_first 1
 set macro_pin_slew_aim 150
 set macro_control_slew_aim 100
 set macro_pin_buffer BUFx4f_ASAP7_75t_L
+
+# The base's rule leaves a tile whose cells cover under 2% of it without a spare group, which here
+# put a port buffer in the north-west corner 56 um from the nearest spares. Every tile with a cell
+# and a row gets a group, as in the 1.25 GHz grade.
+set spare_min_cell_share 0.0001
