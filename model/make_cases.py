@@ -410,6 +410,37 @@ def case_errors():
     return transfers, configs
 
 
+def filler_region_picture():
+    """A vertical ramp whose horizontal edges all take the strong filter, QP 36 above luma block row 6
+    and QP 42 from there on."""
+    picture = stream.empty_picture(64, 64)
+    rows = np.arange(64)[:, None]
+    picture.planes[LUMA][:] = 880 + rows // 2
+    for component in (1, 2):
+        picture.planes[component][:] = 500
+    luma = picture.fields[LUMA]
+    luma["bs_top"][:] = 1
+    luma["qp"][:6] = 36
+    luma["qp"][6:] = 42
+    picture.beta_offset[0, 0] = -3
+    copy_chroma_fields(picture)
+    return picture
+
+
+def case_filler_region():
+    """Only the first 100 blocks of a 64x64 picture are sent before the next start flag.
+
+    Fillers complete the picture, so luma block (0,7) is a filler below real block (0,6) in one 8x8
+    region. The edge at y = 24 between QP 36 and QP 42 takes the strong filter only with the real
+    blocks' QP and disable flag, because a filler's QP 0 leaves beta at 0.
+    """
+    rng = np.random.default_rng(112)
+    first = filler_region_picture()
+    second = mixed_picture(rng, 64, 64)
+    transfers = stream.encode_picture(first)[:100] + stream.encode_picture(second)
+    return transfers, [picture_config(first), picture_config(second)]
+
+
 def case_queue():
     """Pictures whose last CTB column is 8 or 16 samples wide.
 
@@ -450,6 +481,7 @@ CASES = {
     "spill_hold": case_spill_hold,
     "flat": case_flat,
     "errors": case_errors,
+    "filler_region": case_filler_region,
     "queue": case_queue,
     "deep": case_deep,
     "workload": case_workload,

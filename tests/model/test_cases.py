@@ -30,7 +30,7 @@ def test_case_is_complete_and_consistent(name):
     assert make_cases.check_case(CASES / name) == []
 
 
-@pytest.mark.parametrize("name", ("small", "basic", "errors"))
+@pytest.mark.parametrize("name", ("small", "basic", "errors", "filler_region"))
 def test_generation_is_reproducible(name, tmp_path):
     make_cases.write_case(name, tmp_path)
     for file_name in FILES:
@@ -78,6 +78,32 @@ def test_errors_case_has_filler_and_drops():
     assert (events.early_starts, events.filler_blocks, events.dropped_blocks) == (1, 1, 3)
     tags = [int(line, 16) >> 160 for line in lines("errors", "expected.hex")]
     assert any(tag & make_cases.stream.TAG_FILLER for tag in tags)
+
+
+def test_filler_region_case_filters_the_edge_of_real_blocks():
+    transfers, configs = make_cases.case_filler_region()
+    pictures, events = make_cases.stream.input_stage(transfers, configs)
+    assert (events.early_starts, events.filler_blocks, events.dropped_blocks) == (1, 284, 0)
+    picture = pictures[0]
+    luma = picture.fields[deblock.LUMA]
+    assert luma["disable"][7, 0] == 1 and luma["qp"][6, 0] == 42 and luma["qp"][5, 0] == 36
+
+    # rows 20 to 23 of the first four luma columns as the SAO port sends them
+    tags_and_data = [int(line, 16) for line in lines("filler_region", "expected.hex")]
+    found = {}
+    for word in tags_and_data[:400]:
+        tag = word >> 160
+        if tag & 3 == deblock.LUMA and (tag >> 7) & 31 == 6 and not tag & make_cases.stream.TAG_FLUSH:
+            block = make_cases.stream.word_block(word & ((1 << 160) - 1))
+            found[tag >> 12] = block[:, 0].tolist()
+    assert [found[column] for column in range(4)] == [[890, 891, 891, 891]] * 4
+
+    # with the filler's QP and disable flag in the region the edge stays as it came in
+    luma["qp"][6:8, :4] = 0
+    luma["disable"][6:8, :4] = 1
+    _, final = deblock.deblock_picture(picture.planes, picture.fields, picture.beta_offset, picture.tc_offset,
+                                       picture.chroma_qp_offsets)
+    assert (final[deblock.LUMA][20:24, :16] == np.array([[890], [890], [891], [891]])).all()
 
 
 @pytest.mark.parametrize("file_name, line", (("expected.hex", 17), ("tails.hex", 3), ("stream.hex", 40)))
