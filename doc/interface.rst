@@ -560,8 +560,11 @@ the registers can then be written again. After staging a set, software
 waits for ``STAGE`` to read 0 before it writes the settings of the following
 picture.
 An AXI reset clears the bit, so the first start flag after it waits until the
-settings have been written again and staged. A core reset leaves the bit and
-the staged set unchanged, and the next start flag takes them.
+settings have been written again and staged. Whether a set staged before an
+AXI reset alone was taken cannot be read, so software that resets the AXI
+domain alone after staging a set, and before it has read ``STAGE`` as 0, also
+resets the core before it stages again. A core reset leaves the bit and the
+staged set unchanged, and the next start flag takes them.
 
 The slave performs one write and one read at a time. It may accept the address
 and data of the next write while the B response of the previous write waits,
@@ -575,7 +578,7 @@ Resets
 ------
 
 Each domain has its own reset. The two may be asserted together or alone, in
-any order.
+any order, for any number of cycles of their clock, from one.
 
 .. list-table::
    :header-rows: 1
@@ -624,8 +627,10 @@ come back as current tails and the line store goes on.
 Handshakes at reset entry and exit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each reset is registered once at the port, and the valid and ready flops of
-the ports take the raw reset at their inputs as well. Let E be the first edge
+Each reset is registered once at the port. The valid and ready flops of the
+ports take the raw reset at their inputs as well, and the valid flops also
+take the registered one, so that a transfer taken at or before E is never
+answered or passed on after the reset, however short it is. Let E be the first edge
 of the domain's clock at which the reset is sampled low, and R the first edge
 at which it is sampled high again.
 

@@ -195,7 +195,8 @@ arrives before the open picture is complete makes the input stage finish that
 picture with filler blocks before it accepts the flagged block. A filler block
 has every sample at 512, strength 0, the disable flag set, QP 0 and offsets 0,
 and every output block of a column whose CTB contained a filler block is marked
-in the tag. Blocks that arrive after the last block of a picture and before the
+in the tag. The edges of a real block are filtered with its own QP and disable
+flag, also where filler blocks complete its luma 8x8 region. Blocks that arrive after the last block of a picture and before the
 next start flag are accepted and dropped. Each case sets its own sticky bit in
 ``STATUS``. After a core reset no picture is open, so blocks that arrive before
 the first start flag are dropped in the same way.
@@ -530,7 +531,12 @@ Edge-parameter store
 The horizontal filter needs the top-edge strength, QP and disable flag of the
 blocks it reads. An edge-parameter store in flops mirrors the halves and
 column areas and keeps these values for every block in the buffer, with the
-CTB's slice offsets. The values of a block arrive with its read data.
+CTB's slice offsets. The values of a block arrive with its read data. The QP
+and disable flag of a luma 8x8 region are written by its first block in port
+order, the top left one in a half and the top one in a column area. Blocks
+arrive in raster order, so that block is real wherever the region holds a
+real block, and filler blocks that complete the region leave its values as
+the real blocks gave them.
 
 A CTB needs about 850 bits of it:
 
@@ -734,7 +740,9 @@ active low and synchronous to their own clock. Each is registered once at the
 port (``rst_n`` by ``clk``, ``s_axi_aresetn`` by ``clk_axi``) and distributed as
 the active-high internal resets ``rst`` and ``axi_rst``. The ready and valid
 flops at the ports also take the raw port reset at their inputs, so every
-handshake falls at the same edge at which the reset is registered. The
+handshake falls at the same edge at which the reset is registered, and the
+valid flops take the internal reset as well, so that nothing taken before the
+reset is answered or passed on after it, also after a reset of one cycle. The
 interface specification gives the effect of each reset alone and the handshake
 at reset entry and exit.
 
@@ -1199,32 +1207,54 @@ does.
 Changes after RTL freeze
 ------------------------
 
-The RTL has one change after freeze, made for release 1.3: ``STATUS`` bit 3,
-spill wait. While the spill port holds a tail off, the line store goes on with
-groups that have no tail and stops at the next group with one, which slows the
-horizontal filter and the SAO stream without any other sign. Bits 0 to 2 show
-stream and fill errors only, so software could not tell a pipeline held by a
-slow spill memory from one held by SAO. Bit 3 is set in every core cycle of
-such a stop and is sticky like the other bits, so software can see that the
-external memory did not keep up with the spill port during a picture. The
-interface specification gives its exact cycle, its clear and its resets.
+The RTL has three changes after freeze. They are kept as two patches that make
+applies, in order, to a copy of the frozen RTL and testbench, because the
+frozen tree still rebuilds release 1.2's base. Each patch holds the RTL change
+and the testbench checks that go with it. ``saddleback_fix``,
+``saddleback_eco`` and ``saddleback_1250`` carry all three changes, and
+``saddleback``, release 1.2's base, carries none.
 
-The change adds an event in the line store (the packer holds a group with a
-tail that must be spilled, and the spill buffer behind the port is full), two
-delay flops in the core that stretch it to two core cycles as for the other
-events, and the sticky bit in the register unit with its clear and its read.
-It is kept as a patch (``eco/spill_wait.patch``) that make applies to a copy
-of the frozen RTL and testbench, because the frozen tree rebuilds release
-1.2's base, which the change is made against in metal. The gates and flops of
-the change are spare cells of that base, so the revisions built on it,
-``saddleback_fix`` and ``saddleback_eco``, keep every base layer of release
-1.2. The same metal change gives the enable of bank 1's lower macro a driver
-of its own, a spare NAND2 beside the original, because the one NAND2x1 that
-drove both macros' ``ce_in`` gave a slew of about 310 ps at the pins in the
-router's extraction (about 400 ps in sign-off's), above what the macros'
-typical-only views state. ``eco/fix.tcl`` and the ECO document give how the
-change is built.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
 
+   * - patch
+     - change
+     - reason
+   * - ``eco/spill_wait.patch``
+     - ``STATUS`` bit 3, spill wait
+     - While the spill port holds a tail off, the line store goes on with
+       groups that have no tail and stops at the next group with one, which
+       slows the horizontal filter and the SAO stream without any other sign.
+       Bits 0 to 2 show stream and fill errors only, so software could not
+       tell a pipeline held by a slow spill memory from one held by SAO.
+   * - ``eco/short_reset_region.patch``
+     - the AXI response valids take the registered AXI reset as well as the
+       raw one
+     - With a reset of one ``clk_axi`` cycle the raw reset is high again at R
+       while the registered one still clears the taken address and data, so
+       an access taken at or before E was answered after R.
+   * - ``eco/short_reset_region.patch``
+     - the QP and disable flag of a luma 8x8 region are written by its first
+       block in port order only
+     - Every block of a region wrote them, so where filler blocks complete a
+       region, the last filler's QP 0 and disable flag decided the real
+       blocks' horizontal edges.
+
+Bit 3 is set in every core cycle of a spill stop and is sticky like the other
+bits. The spill-wait change adds an event in the line store (the packer holds
+a group with a tail that must be spilled, and the spill buffer behind the port
+is full), two delay flops in the core that stretch it to two core cycles as for
+the other events, and the sticky bit in the register unit with its clear and
+its read. The interface specification gives its exact cycle, its clear and its
+resets, and the handshakes at reset entry and exit.
+
+The changed RTL is laid out afresh at 1.1 GHz by the base's flow in the base's
+outline, pins, pin order and ports, so that ``saddleback_fix`` is a new set of
+masks in release 1.2's footprint, and the ECO revision is built on it. Its
+settings (``eco/fix_layout_settings.tcl``) size the drivers of every macro
+input pin before the transpose control nets are kept, as the grade's do, and
+swap thresholds first in the repair after the tree.
 
 1.25 GHz grade
 --------------
