@@ -173,7 +173,8 @@ puts "nets routed again: [dict size $nets]"
 global_route -end_incremental -congestion_report_file $reports_dir/eco_global_route_congestion.rpt
 
 # The router may rip up a neighbouring net to clear a violation by a moved cell, so every held net
-# whose pins the ECO leaves alone is made special for the route, which keeps its wires.
+# whose pins the ECO leaves alone is made special for the route and the routed repair, which keeps
+# its wires.
 set held_nets {}
 foreach net [$block getNets] {
   if {[$net isDoNotTouch] && ![$net isSpecial] && ![dict exists $nets [$net getName]]} {
@@ -207,11 +208,11 @@ for {set attempt 1} {1} {incr attempt} {
   puts "DRT-1231 on [llength $blocked] nets, routing again"
   destroy_wires $blocked
 }
-foreach net $held_nets {
-  $net clearSpecial
-}
 if {[info exists ::env(ECO_REPAIR_TCL)]} {
   source $::env(ECO_REPAIR_TCL)
+}
+foreach net $held_nets {
+  $net clearSpecial
 }
 
 # the routed netlist ahead of fill, for equivalence

@@ -17,3 +17,7 @@ set macro_pin_buffer BUFx4f_ASAP7_75t_L
 # put a port buffer in the north-west corner 56 um from the nearest spares. Every tile with a cell
 # and a row gets a group, as in the 1.25 GHz grade.
 set spare_min_cell_share 0.0001
+
+# Ports whose loads are buffers or inverters alone keep them as their port buffers, since repair
+# removed the one at dec_valid and left the port on an AND2.
+set port_loads_kept 1

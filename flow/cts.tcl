@@ -50,6 +50,23 @@ foreach bterm [$block getBTerms] {
 puts "port buffers: [llength $port_buffers]"
 global_connect
 detailed_placement
+# A port whose loads are all buffers or inverters gets no port buffer. Where a settings file asks,
+# those loads are kept like the port buffers, since repair can otherwise remove one and leave the
+# port on logic. The scan outputs' buffers are left free, because the chains are stitched below.
+if {[info exists port_loads_kept] && $port_loads_kept} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$bterm getName] in $clock_sources} continue
+    if {[string match scan_out* [$bterm getName]]} continue
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {$name ni $port_buffers && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend port_buffers $name
+      }
+    }
+  }
+  puts "port buffers and kept port loads: [llength $port_buffers]"
+}
 if {[llength $port_buffers]} {
   set_dont_touch [get_cells $port_buffers]
 }
