@@ -499,28 +499,33 @@ diff -ruN a/tb/saddleback_tb.sv b/tb/saddleback_tb.sv
    endtask
  
    task automatic run_spill();
-@@ -1898,6 +2307,20 @@
+@@ -1898,6 +2307,25 @@
      write_register(ADDR_STATUS, 32'h2);
      expect_register(ADDR_STATUS, 32'h0, "STATUS after clearing bit 1");
      axi_unlock();
 +    run_filler_region();
 +  endtask
 +
-+  // Fillers complete the luma 8x8 region below the last real blocks, whose top edge must still be
-+  // filtered with the real blocks' QP and disable flag.
++  // Fillers complete the luma 8x8 regions below the last real blocks, whose top edges must still be
++  // filtered with the real blocks' QP and disable flag: one region of a half in filler_region, and
++  // every region of a block row, the held column's area included, in filler_row.
++  string filler_cases [2] = '{"filler_region", "filler_row"};
++
 +  task automatic run_filler_region();
 +    sao_ready_percent = 80;
-+    start_case("filler_region");
-+    wait_case_done();
-+    axi_lock();
-+    expect_register(ADDR_STATUS, 32'h1, "STATUS after fillers completed a region");
-+    write_register(ADDR_STATUS, 32'h1);
-+    expect_register(ADDR_STATUS, 32'h0, "STATUS after clearing bit 0");
-+    axi_unlock();
++    foreach (filler_cases[index]) begin
++      start_case(filler_cases[index]);
++      wait_case_done();
++      axi_lock();
++      expect_register(ADDR_STATUS, 32'h1, "STATUS after fillers completed a region");
++      write_register(ADDR_STATUS, 32'h1);
++      expect_register(ADDR_STATUS, 32'h0, "STATUS after clearing bit 0");
++      axi_unlock();
++    end
    endtask
  
    task automatic run_regs();
-@@ -2627,9 +3050,11 @@
+@@ -2627,9 +3055,11 @@
        "b2b": run_b2b();
        "reset_core": run_reset_core();
        "reset_axi": run_reset_axi();

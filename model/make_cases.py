@@ -441,6 +441,21 @@ def case_filler_region():
     return transfers, [picture_config(first), picture_config(second)]
 
 
+def case_filler_row():
+    """All of luma block row 6 is sent before the next start flag, so fillers start at row 7.
+
+    Every 8x8 region of block rows 6 and 7 then holds real blocks above fillers, in the halves and
+    in the column area of the held last column. Luma rises by 10 from y = 24, so the strong filter
+    changes both sides of the edge, and a region that took a filler's disable flag shows too.
+    """
+    rng = np.random.default_rng(113)
+    first = filler_region_picture()
+    first.planes[LUMA][24:] += 10
+    second = mixed_picture(rng, 64, 64)
+    transfers = stream.encode_picture(first)[:112] + stream.encode_picture(second)
+    return transfers, [picture_config(first), picture_config(second)]
+
+
 def case_queue():
     """Pictures whose last CTB column is 8 or 16 samples wide.
 
@@ -482,6 +497,7 @@ CASES = {
     "flat": case_flat,
     "errors": case_errors,
     "filler_region": case_filler_region,
+    "filler_row": case_filler_row,
     "queue": case_queue,
     "deep": case_deep,
     "workload": case_workload,
