@@ -1,117 +1,50 @@
 Changes after RTL freeze
 ========================
 
-Two changes are made on routed databases after RTL freeze, each by a script,
-so that the frozen RTL, constraints and flow stay as they are and make can
-rebuild every database from them.
+The changes after RTL freeze are kept outside the frozen RTL, constraints and
+flow, so that make still rebuilds release 1.2's base from them.
 
-* The metal change of release 1.3 adds ``STATUS`` bit 3 (spill wait) and
-  mends bank 1's enable, in metal and vias alone, on the routed base of
-  release 1.2. It gives the base revision that ships from release 1.3,
-  ``saddleback_fix``.
+* The RTL changes are two patches, ``eco/spill_wait.patch`` and
+  ``eco/short_reset_region.patch``, that make applies in that order to a copy
+  of ``rtl/`` and ``tb/`` in ``build/fix_source`` (``make fix_source``). The
+  specification's section on changes after RTL freeze gives each change and
+  its reason, and the interface specification gives the behaviour at the
+  ports. Each patch carries the testbench's checks of its change.
+* The changed RTL is laid out afresh at 1.1 GHz in release 1.2's footprint
+  and gives ``saddleback_fix``.
 * The I/O ECO moves the SAO pins to the north edge for the next top-level
   floorplan and meets the longer port budgets that come with it. It runs on
   the routed ``saddleback_fix`` and gives ``saddleback_eco``.
 
-``saddleback``, release 1.2's base, is still built from the frozen tree, and
-the metal change starts from it.
 
+Changed revision
+----------------
 
-Metal change
-------------
+``saddleback_fix`` is made by the base's flow in a make of its own, with the
+changed RTL, the base's functional constraints and the settings file
+``eco/fix_layout_settings.tcl`` read over the flow's own. Synthesis of the
+patched copy stands for the RTL in equivalence and sign-off
+(``build/saddleback_fix/synth.v``). The floorplan places the pins and macros as
+in the base, so the outline, pins, pin order and ports are release 1.2's, and
+the spare groups stand at the base's places. The settings size the drivers of
+every macro input pin at the clock tree, before the transpose control nets are
+kept, and swap thresholds first in the repair after the tree, as in the
+1.25 GHz grade.
 
-The RTL change is a patch, ``eco/spill_wait.patch``, that make applies to a
-copy of ``rtl/`` and ``tb/`` in ``build/fix_source`` (``make fix_source``).
-It adds the spill-wait event to the line store, two delay flops that stretch
-it to two core cycles, the sticky bit in the register unit with its clear and
-its read, and the testbench's checks of bit 3. The interface specification
-gives the bit's behaviour. Synthesis of the patched copy stands for the RTL
-in equivalence and sign-off (``build/saddleback_fix/synth.v``).
+``signoff/saddleback_fix.toml`` signs the revision off with the base's limits.
+Its ``[frozen]`` table compares the final layout with release 1.2's routed DEF
+and keeps the pins, their order, the ports and the outline, and a goal holds
+setup at SS to at least 50 ps. make first compares the checksums of the
+rebuilt base's routed DEF and netlists with ``eco/base_checksums.txt``
+(``make check_base``), so that the footprint is compared with release 1.2's
+own. The GDS is not compared, because its writer stamps the time, and it is
+checked through the DEF that it is streamed from.
 
-The layout starts from release 1.2's routed base. make first compares the
-checksums of the rebuilt base's routed DEF and netlists with
-``eco/base_checksums.txt``, written by ``make base_checksums`` from release
-1.2's build, and stops on any difference. The GDS is not compared, because its
-writer stamps the time, and it is checked through the DEF that it is streamed
-from.
-
-``eco/fix.tcl`` then makes the change on that database:
-
-1. It finds the signals that the new logic reads by query: the packer's valid
-   and tail flag, the spill buffer's valid and the spill select in the line
-   store, the write decode, write strobe, write data bit 3 and read decode of
-   the register unit, and the core and AXI resets. The sticky bits 0 to 2 give
-   the write decode and the AXI reset, and the script checks their gates one
-   by one before it uses them.
-2. It maps the new logic onto spare cells from a table in the script, which
-   was written by hand from the synthesis of the patched RTL, since no tool
-   computes a functional patch. Each spare is the nearest unused one of its
-   type to the pins that it joins, in the table's order: the AXI side first,
-   so that the sticky bit's loop stays by the register unit, then the event
-   side by the line store. The resets are tapped on the nearest copy in their
-   buffer trees.
-3. It clones the NAND2 that drives ``ce_in`` of both bank 1 macros with a
-   spare NAND2 for the lower macro, and times both pins before the change.
-4. Only the ties of the inputs used are broken. A net longer than 60 um gets
-   BUFx4f spares as repeaters, one beside the driver and one every 120 um.
-5. The changed nets are routed incrementally. Every other net is made special
-   for the detailed route, which holds its wires where they are, since the
-   router otherwise jogs a neighbour's wire to reach a spare's pins.
-6. The marks of the base flow are set again by the same queries (spares and
-   their ties, the 80 transpose control nets, the clock network), and the
-   change's cells and nets are marked too, so that no later repair touches
-   them.
-7. It times every tapped net before and after the change and every net of the
-   change at SS and FF, and stops if a new path has under +50 ps of setup at
-   SS or +15 ps of hold at SS or FF, if a new net's slew exceeds 288 ps, or if
-   a tapped net falls below the lower of its base slack and those aims.
-
-The stage writes ``fix_map.txt``, the spare that takes each register, gate and
-repeater of the change with its pins, ``fix_nets.rpt``, every net that the
-change touches, and ``fix_timing.rpt``. No cell is added, removed, resized or
-moved. ``signoff/saddleback_fix.toml`` signs the revision off with the base's
-limits, and its ``[frozen]`` table compares the final layout with release
-1.2's routed DEF and keeps the base layers (the same cells in the same
-places, fill included), the clock tree, the pins, their order, the ports, the
-outline and the layers M8, M9, V7 and V8, which carry power alone. Its goal on
-``nets_rerouted`` is the number of nets that the change touches, 42.
-
-.. list-table::
-   :header-rows: 1
-
-   * - role
-     - spares
-     - function
-   * - ``event_enable``, ``event_tail``, ``event_skid``, ``event_next``
-     - NOR2, NAND2, NAND2, NOR2
-     - the spill-wait event with the core reset, into the first delay flop
-   * - ``event_delay1[3]``, ``event_delay2[3]``
-     - core spare flops
-     - the event delayed by one and two core cycles
-   * - ``event_delay2_next``, ``event_held``
-     - NOR2, NAND2
-     - the second flop's reset, and the stretched event
-   * - ``event_held_repeat0``, ``event_held_repeat1``
-     - BUFx4f
-     - repeaters of the stretched event to the register unit, 224 um
-   * - ``status_clear_select``, ``status_clear``
-     - NAND2, NOR2
-     - the clear of bit 3 by a write of 1
-   * - ``u_regs/status[3]``
-     - AXI spare flop
-     - the sticky bit
-   * - ``status_keep``, ``status_set_n``, ``status_next``
-     - NOR2
-     - the bit's next state with the AXI reset
-   * - ``read_data_n``, ``read_data``
-     - INV, OAI21
-     - bit 3 of the read data, ORed into the register's existing read data
-   * - ``bank1_enable``, ``bank1_enable_repeat0``
-     - NAND2, BUFx4f
-     - the cloned enable of the lower bank 1 macro
-
-``runs/016_metal_change.rst`` gives the spares, the timing and the layers of
-the change. The integration notes give what a mask order needs.
+Releases 1.3 and 1.4 made ``saddleback_fix`` by a metal change on release 1.2's
+routed base, mapped by hand onto spare cells. Its script, ``eco/fix.tcl``
+with ``eco/fix_settings.tcl`` and ``eco/fix_checks.tcl``, is kept in the tree
+and is no longer built. It runs at commit 7def08a, with the spill-wait patch
+alone, and ``runs/016_metal_change.rst`` records it.
 
 
 I/O ECO
@@ -206,8 +139,8 @@ Timing closure
 constraints and then makes these changes:
 
 1. Every clock net and every cell that drives one is marked so that no repair
-   touches it. The spares and the metal change's cells and nets are already
-   marked in that database.
+   touches it. The spares and the transpose control nets are already marked
+   in that database.
 2. The fillers are taken out and an incremental global route is opened.
 3. The SAO pins are placed, and the buffer or inverter at each SAO port is
    moved next to its new pin.
@@ -227,8 +160,10 @@ constraints and then makes these changes:
    cells are legalized, and the locks are released.
 6. The wires of every net whose pins changed or moved are removed, the
    incremental global route is closed and the detailed router wires those
-   nets. A route that stops on a pin without an access point (DRT-1231) has
-   the wires of that pin's cell removed too and runs again.
+   nets. Every other marked net is made special for the route, which keeps
+   its wires, since the router may otherwise rip up a clock net beside a
+   moved cell. A route that stops on a pin without an access point
+   (DRT-1231) has the wires of that pin's cell removed too and runs again.
 7. The router's own repair on extracted parasitics follows, as a hook in
    ``tools/``. It repairs limits and setup again, and hold only at the
    endpoints under 18 ps, just under the base's worst routed reading, because
@@ -279,9 +214,8 @@ fails on any moved, flipped, added or missing macro (``make eco_macros``).
 Equivalence proves the routed ECO netlist, taken before fill, equal to the
 synthesized netlist of the patched RTL, and that netlist equal to the patched
 RTL, as the verification document describes for ``saddleback_fix``.
-``scripts/check_spares.py`` holds every spare of the ECO, used or not, to its
-cell, place, orientation and connections in ``saddleback_fix``, so the ECO
-neither uses a spare nor alters the metal change.
+``scripts/check_spares.py`` holds every spare of the ECO to its cell, place,
+orientation and connections in ``saddleback_fix``, so the ECO uses no spare.
 
 
 Running the changes
@@ -295,13 +229,20 @@ Running the changes
    * - ``make fix_source``
      - the patched copy of the RTL and testbench in ``build/fix_source``
    * - ``make fix``, ``make fix_gds``
-     - ``detail_route.odb``, ``final.def``, ``final.v``, ``final_power.v``,
-       ``fix_map.txt`` and ``final.gds`` in ``build/saddleback_fix``
+     - the layout of the changed RTL in ``build/saddleback_fix``, to
+       ``detail_route.odb``, ``final.def``, ``final.v`` and ``final_power.v``,
+       and ``final.gds``
+   * - ``make fix_placed``, ``make fix_ci_flow``
+     - the same layout to placement, and with its equivalence, floorplan check
+       and early sign-off, as CI runs it
    * - ``make check_base``, ``make base_checksums``
      - the rebuilt base against release 1.2's checksums, and the checksums
        written again
-   * - ``make fix_equivalence``, ``make fix_layers``
-     - equivalence with the patched RTL, and the layers that the change alters
+   * - ``make fix_equivalence``
+     - the routed netlist against its synthesis register by register, and that
+       synthesis against the changed RTL
+   * - ``make own_checks_fix``
+     - the own checks of the changed revision
    * - ``make eco``
      - ``detail_route.odb``, ``final.def``, ``final.v``, ``final_power.v``,
        ``routed.v`` and ``pin_order.txt`` in ``build/saddleback_eco``
@@ -315,7 +256,8 @@ Running the changes
      - the whole sign-off of the ECO revision
 
 The base's results come from ``build/saddleback``, and the base's own targets
-build them first where they are missing or out of date. ``ECO_BASE`` names
+build them first where they are missing or out of date. The changed
+revision's make builds its own results in the same way. ``ECO_BASE`` names
 the routed database that the ECO starts from, ``build/saddleback_fix`` unless
 given, and ``ECO_RESULTS`` another results folder. Every stage is redone only
 when the content of its inputs changes.

@@ -2,19 +2,19 @@ Integration notes
 =================
 
 Saddleback-DBF is delivered as a hard block for the decoder cores, one copy a
-core and four on the die. From release 1.3 two revisions are delivered.
-``saddleback_fix`` has the SAO pins on the east edge and is release 1.2's base
-revision with a metal change that adds ``STATUS`` bit 3. ``saddleback_eco``
-moves the SAO pins to the east half of the north edge for the next top-level
-floorplan and is built on ``saddleback_fix``. Both have the same function, the
-patched RTL's, and the same clock tree. A top whose floorplan keeps SAO east
-takes ``saddleback_fix``, and one that moves it north takes
-``saddleback_eco``. ``saddleback``, release 1.2's base, stays the reference
-that the metal change is made against, and a top that holds release 1.2's
-masks of the base layers can take either revision with new masks from M1 to
-M7 and their vias only. From release 1.4 a 1.25 GHz grade,
-``saddleback_1250``, is delivered in ``saddleback_fix``'s footprint (see
-1.25 GHz grade at the end of these notes).
+core and four on the die. Three revisions are delivered, all with the
+function of the changed RTL (the frozen RTL with the changes after freeze
+that the specification lists). ``saddleback_fix`` has the SAO pins on the east
+edge and is a layout of its own in release 1.2's footprint: the outline, pins,
+pin order and ports of release 1.2's base, with masks of its own on every
+layer. ``saddleback_eco`` moves the SAO pins to the east half of the north edge
+for the next top-level floorplan and is built on ``saddleback_fix``, with the
+same clock tree. A top whose floorplan keeps SAO east takes
+``saddleback_fix``, and one that moves it north takes ``saddleback_eco``.
+``saddleback_1250``, a 1.25 GHz grade, is delivered in ``saddleback_fix``'s
+footprint (see 1.25 GHz grade at the end of these notes). ``saddleback``,
+release 1.2's base, is the frozen RTL's layout and is kept as the reference of
+the footprint.
 
 
 Clocks and ``axi_phase``
@@ -31,7 +31,10 @@ of ``clk``. The block's ``clk_axi`` then rises at the same core edges as the
 top's AXI clock, and every path between the two domains is synchronous. The
 AXI4-Lite master must run on that clock, and its ports are timed against
 ``clk_axi`` as it arrives at the block's registers. There is no asynchronous
-crossing in the block and none may be created at its ports.
+crossing in the block and none may be created at its ports. The timing models
+have ``clk`` as their only clock pin, so against them the top gives the
+AXI4-Lite paths the multicycle paths of AXI4-Lite ports at the top (under
+Hand-off views).
 
 During scan shift the gate is held open by ``scan_en``, so the AXI registers
 shift on every ``clk`` edge.
@@ -213,8 +216,14 @@ routed results folder of each revision, which may be a read-only copy.
      - The 16 scan chains in shift order, traced in the routed DEF, with the
        inversion from the scan input to each flop and the spare flops marked.
      - ``shift``
+   * - SDC for the top
+     - ``saddleback_top.sdc``
+     - Multicycle paths that a top sources for its instances of the block, so
+       that the AXI4-Lite pins are timed at the block's own ``clk_axi``
+       relation against the timing models.
+     - ``func``
 
-Both revisions deliver the same files, each in its own folder. The table
+Every revision delivers the same files, each in its own folder. The table
 gives, for each file, the step that makes it and the checks that were run on
 it or on the routed database that it is copied from. ``check_views`` is
 ``make check_views``, described below, and ``views_timing`` is ``make
@@ -269,6 +278,11 @@ of each revision with the kit's libraries alone.
      - ``check_views``: chains, order and parities against the delivered
        netlist, and a scan shift simulation of that netlist in the view's
        order
+   * - ``saddleback_top.sdc``
+     - ``func``
+     - copied from ``constraints/top.sdc``
+     - ``check_views`` (present, no file read or named outside the views),
+       ``views_top``
 
 Each timing model is written in a session of its own with only its corner
 loaded, because with several corners loaded every model takes the slow
@@ -362,7 +376,7 @@ names are those of the netlist without escape characters.
    * - ``spare_flops``
      - count
      - spare flops in all chains, then ``used`` and the number of them that a
-       metal change has taken
+       metal change has taken (0 in every revision)
    * - ``scan_enable``
      - port, value
      - ``scan_en 1``, the value that selects shift
@@ -382,7 +396,8 @@ names are those of the netlist without escape characters.
        inversions, modulo 2, from the scan input to the flop's SI pin, so the
        flop holds the shifted-in bit inverted when it is 1. Spare is ``yes``
        for an unused spare flop, ``used`` for a spare flop that a metal change
-       has taken as a functional register, and ``no`` for the others.
+       has taken as a functional register (none in any revision), and ``no``
+       for the others.
 
 The scan flops have only an inverted output (QN), so every flop inverts the
 bit that it passes on, and a link between flops can also pass inverters. A
@@ -392,10 +407,8 @@ parity add to an odd number.
 
 Spare flops shift like every other flop. An unused one has its D input tied
 low by the tie cell of its group, so in a capture cycle it loads 0. A used one
-captures its register's next state like any functional flop. In
-``saddleback_fix`` and ``saddleback_eco`` three spare flops are used
-(``spare_g010_sdf_0``, ``spare_g011_sdf_0`` and ``spare_g001_axisdf_1``), and
-their views mark them.
+captures its register's next state like any functional flop. No revision
+uses a spare flop.
 
 ``make check_views`` traces the chains again in the delivered netlist
 (``saddleback.v``) and requires the same chains, order, parities and spare
@@ -411,26 +424,28 @@ Timing at the top
 ~~~~~~~~~~~~~~~~~
 
 Every arc of the timing models starts or ends at the block's ``clk`` pin and
-includes the block's clock tree. The models give that insertion delay as the
-clock tree path of ``clk``, which is the same in both revisions of release 1.2:
+includes the block's clock tree, the arcs of the ``s_axi_`` pins too, which the
+top times with the lines under AXI4-Lite ports at the top. The models give
+that insertion delay as the clock tree path of ``clk``, from its earliest to
+its latest register:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - latest arrival (ps)
-     - earliest arrival (ps)
+     - ``saddleback_fix`` and ``saddleback_eco`` (ps)
+     - ``saddleback_1250`` (ps)
    * - SS
-     - 320 to 361
-     - 271 to 313
+     - 269 to 321
+     - 259 to 311
    * - TT
-     - 233 to 272
-     - 201 to 239
+     - 202 to 241
+     - 193 to 228
    * - FF
-     - 186 to 221
-     - 160 to 193
+     - 164 to 196
+     - 154 to 183
 
-The range follows the slew at the ``clk`` pin. The top's clock tree must
+The top's clock tree must
 treat the block's ``clk`` pin as a sink with this delay, so that the clock
 reaches the block's registers together with the top's own registers. The port
 budgets assume that balance. An input budget is the time after the clock edge
@@ -457,16 +472,115 @@ need not repair hold inside the block, and the timing models hide paths
 inside it.
 
 
+AXI4-Lite ports at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each timing model relates every pin to ``clk``, the ``s_axi_`` pins included.
+Inside the block these pins are registered on ``clk_axi``, which the clock gate
+passes only at the ``clk`` edges where the registered ``axi_phase`` was high.
+The top drives ``axi_phase`` so that these edges are the rising edges of its
+AXI clock, which is ``clk`` divided by two. An AXI path therefore has two core
+cycles for setup and none for hold, as in the block's own timing. A top that
+times the models without the lines below captures every AXI input one core
+cycle after its launch and launches every AXI output one core cycle before the
+edge that captures it, so every AXI pin fails setup at 1.1 GHz and at
+1.25 GHz.
+
+For each instance of the block, here ``u_saddleback`` with the AXI clock
+``clk_axi``, the top sets:
+
+.. code-block:: tcl
+
+   set axi_inputs [get_pins -filter "direction == input" u_saddleback/s_axi_*]
+   set axi_outputs [get_pins -filter "direction == output" u_saddleback/s_axi_*]
+   set_multicycle_path 2 -setup -end -from [get_clocks clk_axi] -to $axi_inputs
+   set_multicycle_path 1 -hold -end -from [get_clocks clk_axi] -to $axi_inputs
+   set_multicycle_path 2 -setup -start -through $axi_outputs -to [get_clocks clk_axi]
+   set_multicycle_path 1 -hold -start -through $axi_outputs -to [get_clocks clk_axi]
+
+The setup multipliers count cycles of ``clk`` on the block's side (``-end``
+for the inputs and ``-start`` for the outputs), so that both paths end at the
+next rising edge of the AXI clock. The hold multiplier of 1 takes the hold
+check back to the launching edge. Without it the hold check stays one core
+cycle after the launch and fails, and a multiplier of 2 checks hold one core
+cycle before the launch, which is looser than the block's relation. The lines
+hold for every ``s_axi_`` pin, ``s_axi_aresetn`` included, because none of
+them reaches a register on ``clk``.
+
+Each level's views deliver these lines as ``saddleback_top.sdc``. The top sets
+``saddleback_instances`` to its instances of the block and
+``saddleback_axi_clock`` to its AXI clock, then sources the file after its
+clocks and port delays.
+
+``make views_top`` times a top against the timing models of every level at
+each corner (SS, TT and FF, one corner a session). The top instantiates the
+model's cell with every pin on a port of its own. Its ``clk`` has the period
+of the level's limits and is propagated to the block's ``clk`` pin, and its
+AXI clock has twice that period with its rising edges on those of ``clk``.
+Every port has the budgets of the level's limits (``saddleback_eco`` its own)
+against ``clk`` or the AXI clock, a ``BUFx4_ASAP7_75t_R`` on each input and
+5 fF on each output, and ``scan_en`` is held at 0. The top's registers are
+clocked at the model's clock tree path of ``clk``, the latest for a launch at
+the top and the earliest for a capture in setup, and the reverse in hold, so
+that a budget counts from the block's registers as under Timing at the top.
+The check sources ``saddleback_top.sdc`` from the views and fails when a model
+or that file is missing, a report cannot be read, a port group (``dec_``,
+``sao_``, ``spill_``, ``fill_``, ``s_axi_`` and the others) has no setup or
+hold path, a port that has an arc in the model has no constrained path, any
+port path has negative slack, or a port path is not at the block's own edges.
+Those are one period of the port's clock for setup (909 ps for the core ports
+and 1,818 ps for the AXI ports, 800 and 1,600 ps in ``saddleback_1250``) and
+the launching edge for hold. Where ``make views_timing`` has run, the check
+prints the block's own worst slack of each port group beside the top's, and
+fails when the model leaves other ports untimed than the block's own timing
+does. Every model leaves 16 ports untimed: ``dec_side[31:21]``, which are
+reserved and unloaded, ``s_axi_bresp`` and ``s_axi_rresp``, which are
+constant, and ``scan_en``, which is held at 0.
+
+The AXI ports read at the top, against the block's own timing of the
+delivered netlist and parasitics (``make views_timing views_top`` on the
+views of commit b0f4570):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup at SS, top (ps)
+     - setup at SS, block (ps)
+     - hold at FF, top (ps)
+     - hold at FF, block (ps)
+   * - ``saddleback_fix``, ``saddleback_eco``
+     - +569.9
+     - +593.5
+     - +37.0
+     - +50.3
+   * - ``saddleback_1250``
+     - +348.0
+     - +378.6
+     - +31.9
+     - +44.3
+
+The top reads the AXI ports 13 to 31 ps below the block's own timing, because
+the block's AXI registers and the register that its budgets count from share
+the clock path through the clock gate, whose variation the block's timing
+removes and a top's cannot. For the other port groups the top reads setup
+within 5 ps and hold within 9 ps of the block's own, in either direction, as
+the models' arcs are tables read at the top's slews. The block's own figures
+remain the binding ones.
+
+
 Spare cells
 -----------
 
-The base layers of both revisions hold 1,124 spare cells in 86 groups, so that
-a functional fix after the base masks are made can be done in metal and vias
-alone. The specification's floorplan section gives the plan and derives its
-pitch. Every group holds one scan flop on the core clock, two NAND2, two NOR2,
-two inverters, a buffer, an AOI21, an OAI21, an AO22 (a 2:1 multiplexer with
-one of the inverters) and an XOR2, with a tie cell of its own, and three
-groups by the register unit also hold two scan flops on ``clk_axi``.
+Every revision holds spare cells in its base layers, so that a functional fix
+after its masks are made can be done in metal and vias alone. The
+specification's floorplan section gives the plan and derives its pitch.
+Every group holds one scan flop on the core clock, two NAND2, two NOR2, two
+inverters, a buffer, an AOI21, an OAI21, an AO22 (a 2:1 multiplexer with one
+of the inverters) and an XOR2, with a tie cell of its own, and three groups by
+the register unit also hold two scan flops on ``clk_axi``. ``saddleback_fix``
+and ``saddleback_eco`` hold 93 groups, one every 28.08 um and one in every core
+tile that holds a cell, 1,215 cells in all.
 
 .. list-table::
    :header-rows: 1
@@ -478,7 +592,7 @@ groups by the register unit also hold two scan flops on ``clk_axi``.
      - connections as delivered
    * - ``sdf``
      - ``SDFHx1_ASAP7_75t_R``
-     - 86
+     - 93
      - D tied low, CLK on a leaf of the ungated core clock tree, SE on
        ``scan_en``, SI and QN in a scan chain
    * - ``axisdf``
@@ -488,171 +602,37 @@ groups by the register unit also hold two scan flops on ``clk_axi``.
        SI and QN in chain 15
    * - ``nand2``, ``nor2``, ``inv``
      - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``, ``INVx2_ASAP7_75t_L``
-     - 172 each
+     - 186 each
      - every input tied low, output open
    * - ``buf``, ``aoi21``, ``oai21``, ``ao22``, ``xor2``
      - ``BUFx4f_ASAP7_75t_L``, ``AOI21x1_ASAP7_75t_L``,
        ``OAI21x1_ASAP7_75t_L``, ``AO22x1_ASAP7_75t_L``, ``XOR2x1_ASAP7_75t_L``
-     - 86 each
+     - 93 each
      - every input tied low, output open
    * - ``tie``
      - ``TIELOx1_ASAP7_75t_R``
-     - 86
+     - 93
      - output ``spare_gNNN_tie_net`` to the spares of its own group only
 
 Spare instances are named ``spare_gNNN_TYPE_I`` and found by that prefix. The
 spares stage lists every spare with its cell, group, type, clock and place in
-``spares.txt`` of the base's results folder, and every spare is placed fixed.
-Groups stand one every 28.08 um, two to a tile over the filters, the line
-store's packer, the write queue and arbiter and the register unit, and every
-placed cell of the routed base lies within 33.3 um of a spare of each type
-(24.6 um from an AXI register to an AXI spare flop). The spares are 1.27% of
-the standard-cell instances and 0.88% of the standard-cell area, taps and fill
-left out.
+``spares.txt`` of the revision's results folder, and every spare is placed
+fixed. No revision uses a spare. In ``saddleback_fix`` every placed cell lies
+within 28.2 um of a spare of each type (27.5 to 28.2 um by type), and every
+AXI register within 39.7 um of an AXI spare flop. The spares are 1.32% of the
+standard-cell instances and 0.93% of the standard-cell area, taps and fill
+left out. ``saddleback_1250`` holds 139 groups at its own pitch, within 23.0 um
+of every cell (22.4 to 23.0 um by type) and 45.4 um of every AXI register.
 
 A fix takes a spare by breaking its input ties in metal and routing its
 output, which is open. A spare flop is already clocked, enabled for shift and
 in a chain, so a fix that uses one changes neither the clock tree nor the
 chain order. The check of the spares (``scripts/check_spares.py``, run among
-the own checks of both revisions) reports the groups, the farthest cell from
+the own checks of every revision) reports the groups, the farthest cell from
 each spare type, and the clock net, leaf and chain of every spare flop, and
 fails if a spare input is driven by anything but its tie, a spare gate output
 has a load, a spare flop is off its clock or chain, or a spare differs
-between a revision and the one that it is built on. The I/O ECO uses no spare.
-
-The figures above are those of ``saddleback``. The metal change of release
-1.3 uses 20 spares, and the unused ones keep their places and ties. The reach
-of the remaining spares, from the spare check of ``saddleback_fix``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - type
-     - spares in ``saddleback``
-     - farthest cell (um)
-     - unused in ``saddleback_fix``
-     - farthest cell (um)
-   * - ``sdf``
-     - 86
-     - 32.5
-     - 84
-     - 43.9
-   * - ``axisdf`` (from AXI registers)
-     - 6
-     - 24.6
-     - 5
-     - 24.6
-   * - ``nand2``
-     - 172
-     - 32.5
-     - 167
-     - 37.2
-   * - ``nor2``
-     - 172
-     - 32.2
-     - 165
-     - 40.9
-   * - ``inv``
-     - 172
-     - 32.2
-     - 171
-     - 32.2
-   * - ``buf``
-     - 86
-     - 33.2
-     - 83
-     - 36.5
-   * - ``oai21``
-     - 86
-     - 33.3
-     - 85
-     - 40.9
-   * - ``aoi21``, ``ao22``, ``xor2``
-     - 86 each
-     - 31.9, 32.6, 32.6
-     - 86 each
-     - unchanged
-
-A further fix near the line store's packer or the register unit finds the
-nearest spare flop, NOR2 or OAI21 up to 44 um away, about 2 ps more at SS
-than the 32 um that the specification's fix budget derives.
-
-
-Metal change of release 1.3
----------------------------
-
-``saddleback_fix`` is ``saddleback`` with a change in metal and vias alone:
-``STATUS`` bit 3 (spill wait, as the interface specification gives it) and a
-second driver for the enable of bank 1's lower macro. Every cell, fill cell
-and tap keeps its master and place, and the pins, pin order, ports, outline,
-clock tree and the power-only layers M8, M9, V7 and V8 are unchanged. The
-change uses these spares:
-
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - place (um)
-     - spares used
-     - function
-   * - g001
-     - 44, 101
-     - AXI flop, NAND2, two NOR2, INV, OAI21
-     - sticky bit 3, its clear and its read
-   * - g015
-     - 44, 128
-     - two NOR2
-     - next state of bit 3 with the AXI reset
-   * - g009, g010, g011
-     - 212 to 262, 101
-     - two flops, three NAND2, three NOR2, BUFx4f
-     - the event in the line store and its two delay flops
-   * - g021
-     - 150, 128
-     - BUFx4f
-     - repeater of the stretched event on its way west
-   * - g039
-     - 110, 156
-     - NAND2, BUFx4f
-     - the cloned enable of bank 1's lower macro
-
-For a mask order against release 1.2's base, the layers whose shapes change
-are M1 to M7 and the cuts V1 to V6 (``make fix_layers``). Every other layer,
-the base layers included, keeps release 1.2's masks:
-
-.. list-table::
-   :header-rows: 1
-
-   * - layer
-     - shapes added
-     - shapes removed
-   * - M1, V1
-     - 89, 89
-     - 73, 73
-   * - M2, V2
-     - 363, 127
-     - 290, 83
-   * - M3, V3
-     - 333, 72
-     - 160, 4
-   * - M4, V4
-     - 237, 64
-     - 10, 0
-   * - M5, V5
-     - 194, 37
-     - 0, 0
-   * - M6, V6
-     - 99, 26
-     - 1, 0
-   * - M7
-     - 39
-     - 0
-
-The 42 nets whose wiring changes are listed in ``fix_nets.rpt``, and every
-other net keeps its wires. The timing models and the SPEF of ``saddleback_fix``
-differ from ``saddleback``'s only where those nets run: the read data of the
-register unit and the enable of bank 1, whose slew at the macros' pins falls
-from about 310 ps to 60 and 190 ps in the router's extraction.
+between the ECO revision and ``saddleback_fix``. The I/O ECO uses no spare.
 
 
 ECO revision
@@ -666,14 +646,15 @@ longer route from the decoder raises the input delay of the decoder inputs
 ``dec_ready`` keep 365 ps.
 
 The ECO is a script applied to the routed database of ``saddleback_fix``. Clock
-buffers, clock gates and their connections, the macros, the metal change and
-every other pin stay as they are. At most 1,500 instances are added, resized or moved, and any
+buffers, clock gates and their connections, the macros and every other pin
+stay as they are. At most 1,500 instances are added, resized or moved, and any
 new flop would join an existing clock leaf and scan chain (the ECO adds none).
 The ECO netlist is proved
 equivalent to the patched RTL and signed off again with the same limits and the
 new budgets, and a script shows that its clock tree matches ``saddleback_fix``'s.
 ``saddleback_fix`` ships without this change, and both revisions are delivered
-with their views. The figures of both revisions are recorded in the run records.
+with their views. The figures of both revisions are recorded in the run
+records.
 
 In the ECO revision's views the LEF and the pin order place the SAO pins
 (``sao_valid``, ``sao_ready``, ``sao_data``, ``sao_tag``) on the north edge,

@@ -227,6 +227,19 @@ twenty has its disable flag set. The slice offsets vary per CTB.
      - 2,768
      - 10
      - filler blocks, dropped blocks
+   * - ``filler_region``
+     - 64x64 sent up to luma block 3 of block row 6, then 64x64
+     - 484
+     - 800
+     - 0
+     - a real block's edge beside filler blocks of its 8x8 region
+   * - ``filler_row``
+     - 64x64 sent up to the end of luma block row 6, then 64x64
+     - 496
+     - 800
+     - 0
+     - every region of a block row, the held column's included, with real
+       blocks above fillers
    * - ``workload``
      - 1024x256
      - 24,576
@@ -238,6 +251,13 @@ The second picture of ``basic`` holds hand-made lines across a few vertical
 and horizontal edges. Their normal and chroma filters push samples beyond 0 and
 1023, and one CTB with a beta offset of 6 and a tc offset of -6 makes the
 strong filter stop at 2 tc. Random content reaches these limits only rarely.
+
+The first picture of ``filler_region`` and ``filler_row`` has luma 880 + y/2,
+chroma 500, a top strength of 1 on every luma block, QP 36 in luma block rows
+0 to 5 and 42 below, and a beta offset of -3, so the edge at y = 24 takes the
+strong filter with qPL 39, beta 112 and tc 20 only when it is filtered with
+the real blocks' QP. In ``filler_row`` luma is 10 codes higher from y = 24, so
+the filter also changes the rows below the edge.
 
 In ``errors`` the lost block is luma block 200 of the last CTB of the first
 picture. The later blocks of that picture move up one position and its last Cr

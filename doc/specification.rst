@@ -1260,7 +1260,7 @@ swap thresholds first in the repair after the tree.
 --------------
 
 ``saddleback_1250`` is the same function as ``saddleback_fix``, the frozen RTL
-with the spill-wait change, laid out afresh for a core clock of 1.25 GHz. It
+with the changes after freeze, laid out afresh for a core clock of 1.25 GHz. It
 keeps the outline, the pins, the pin order and the ports of ``saddleback_fix``,
 so that a top can place either in the same place. Its synthesis, floorplan,
 power grid, scan, spares, placement, clock tree and routing are the base
@@ -1702,8 +1702,7 @@ Every macro input pin must stay within the macros' range of input slew,
 ``max_transition``). The timer applies that default to outputs alone, so no
 repair holds the pins to it, and sign-off does not count them. In release 1.2
 one NAND2x1 drove ``ce_in`` of both bank 1 macros with about 400 ps of slew at
-SS, mended in release 1.3 by the metal change alone, and the first layout of
-the grade had 14 pins above 227 ps (the line store's write data at up to
+SS, and the first layout of the grade had 14 pins above 227 ps (the line store's write data at up to
 258.7 ps and bank 0's enable at 236.5 ps).
 
 The grade's flow therefore sizes the drivers of macro input pins in the clock
@@ -1772,6 +1771,10 @@ and the interface specification and compares every SAO transfer in order.
      - a 128x128 picture with one block missing, a 128x64 picture, three
        blocks without a start flag, then a 64x64 picture
      - filler blocks, dropped blocks, sticky bits
+   * - ``filler_region``, ``filler_row``
+     - a 64x64 picture cut short after luma block 3 of block row 6, or after
+       the whole row, then a 64x64 picture
+     - a real block's horizontal edge beside filler blocks of its 8x8 region
    * - ``workload``
      - a 1024x256 picture (64 CTBs)
      - throughput and activity for power

@@ -174,9 +174,10 @@ parts alone for debugging.
 STATUS bit 3 in the changed revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``saddleback_fix`` and ``saddleback_eco`` run the testbench of the patched
-copy (``eco/spill_wait.patch``), which adds the checks of ``STATUS`` bit 3 to
-the spill run, so the run list keeps its twelve entries. The line store's
+``saddleback_fix``, ``saddleback_eco`` and ``saddleback_1250`` run the
+testbench of the patched copy, in which ``eco/spill_wait.patch`` adds the
+checks of ``STATUS`` bit 3 to the spill run, so the run list keeps its twelve
+entries. The line store's
 stop cannot be seen at the ports, so the testbench takes as the sign of a stop
 a pipeline that has moved at neither data port for 200 cycles while SAO is
 always ready and the spill port holds a tail off. A monitor records every edge
@@ -332,6 +333,86 @@ before those checks. The reference model does not model the registers, so it
 needs no change.
 
 
+Short AXI resets and filler regions in the changed revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench of the patched copy (``eco/short_reset_region.patch``) adds an
+AXI response monitor to every run and extends two runs. The sign-off command
+allows at most twelve runs, so the new checks are part of ``+test=reset_axi``
+and ``+test=errors`` and the run list keeps its twelve entries.
+``+test=reset_axi_short`` and ``+test=filler_region`` run them alone for
+debugging.
+
+The response monitor counts the write addresses, write data and read addresses
+taken at each ``clk_axi`` edge and the B and R transfers that answer them.
+Every edge that samples ``s_axi_aresetn`` low clears the counts, so an access
+taken at E counts as aborted. A ``bvalid`` or ``rvalid`` at an edge with no
+access of its kind taken at an earlier edge and still unanswered is an error.
+
+At the end of ``+test=reset_axi`` the ``small`` case is started, and after its
+first 64 blocks the AXI reset is asserted for exactly 1, 2 and 3 ``clk_axi``
+cycles in turn, five times for each length, while the decoder port streams. E
+is the first edge that samples the reset low and R the first that samples it
+high. Each access at E is offered only once the readies it needs have been seen
+high, so its handshake at E is certain, and a run that misses such a handshake
+fails. The existing check that every valid and ready is low from the edge after
+E through R covers every reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - access at the reset
+     - check
+   * - write of 0x5a5a5a5a to ``SCRATCH``, address and data taken at E
+     - no ``bvalid`` or ``rvalid`` for 16 edges from R with both response
+       readies high, then ``SCRATCH`` reads 0
+   * - write address alone taken at E, data of a new write offered after R
+     - no ``bvalid`` while the data waits for 16 edges, and once a new address
+       is taken the write completes and ``SCRATCH`` reads 0x5a5a5a5a
+   * - read of ``ID`` taken at E
+     - no ``bvalid`` or ``rvalid`` for 16 edges from R, then ``ID`` reads
+       0x53424446
+   * - write to ``SCRATCH`` whose B waits with ``bready`` low, a second write
+       to ``SCRATCH`` taken while it waits, every valid low at E
+     - ``bvalid`` low from the edge after E, no response for 16 edges from R,
+       then ``SCRATCH`` reads 0
+   * - read response waiting at E with ``rready`` raised for E, then a write
+       and a read offered from the edge after E on
+     - the R transfer completes at E with the ``ID`` value, the new address,
+       data and read address are all taken at the edge after R, and both are
+       answered (``ID`` value, ``SCRATCH`` then reads the written value)
+
+The picture in flight must match its expected stream, and the last reset must
+end before it is complete.
+
+At the end of ``+test=errors`` the ``filler_region`` case is played with SAO
+ready 80% of the cycles, and ``+test=filler_region`` runs both filler cases
+alone. Its first picture sends only the first 100 blocks,
+luma block rows 0 to 5 and blocks 0 to 3 of row 6, before the start block of
+the next picture, so filler blocks complete it and luma block (0,7) is a
+filler below real block (0,6) in one 8x8 region. Luma rows follow 880 + y/2
+with QP 36 in block rows 0 to 5 and 42 below, top strength 1 and a beta offset
+of -3. The edge at y = 24 is filtered only with the real blocks' QP (qPL 39,
+beta 112, tc 20, d = 4, strong filter), which takes rows 20 to 23 of luma
+columns 0 to 15 from 890, 890, 891, 891 to 890, 891, 891, 891. With the
+filler's QP 0 in the region, beta is 0 and the edge stays as it came in. The
+SAO stream must match the model, and ``STATUS`` must read 0x1 and clear.
+
+The ``filler_row`` case follows in the same way. It sends the whole of luma
+block row 6 (112 blocks) before the next start flag, so fillers start at row 7
+and every 8x8 region of rows 6 and 7 holds real blocks above fillers, the
+column area of the held last column included, and its luma is 10 codes higher
+from y = 24, so the strong filter changes the rows on both sides of the edge.
+It fails a store whose column area still takes every block's values, and one
+that writes the disable flag from every block of a half's region, both of
+which ``filler_region`` passes, because the strong filter leaves the q rows of
+its ramp unchanged and its last real row holds no held column.
+
+The filler cases reach only the top edge of the regions that the fillers
+complete, at one QP pair.
+
+
 Test cases
 ----------
 
@@ -445,25 +526,22 @@ Checks of the project
        alone, hang on a leaf of the tree, take ``scan_en``, and sit in its
        chain where ``scan_chains_cts.txt`` puts it, confirmed through its scan
        links. The DEF and the netlist must connect the spares alike. With
-       ``--fix`` it reads a metal change's map (``fix_map.txt``): every used
-       spare must be in the map with its master, place and pins, every
-       unused one must keep its cell, place, orientation and ties from the
-       base, and it reports the reach of the unused spares of each type. With
        ``--eco`` the ECO revision must keep every spare's cell, place,
-       orientation and connections from the revision that it is built on,
-       used spares included.
+       orientation and connections from the revision that it is built on.
+       A metal change's map (``fix_map.txt``, ``--fix``), which the metal
+       change of releases 1.3 and 1.4 wrote, is read where one is given.
 
 ``make own_checks`` runs the first three and the spare check on the final
 layout, and CI runs them on the placed design, where the spare check leaves
 out the clock leaves. CI also runs ``make check_floorplan`` after placement.
-``make signoff`` runs the first three and the spare check on all three routed
-layouts (``saddleback_fix`` against the base with its map, the ECO against
-``saddleback_fix``), the views check and the views' timing of every revision
-(``make check_views views_timing``), both equivalences of the changes and the
-ECO's two comparisons. The scan shift simulation of ``saddleback_fix`` and
-the ECO shifts through the three used spare flops like any other, and the
-scan-chain view marks them ``used``, which the views check holds to the
-netlist.
+``make signoff`` runs the first three and the spare check on all four routed
+layouts (the ECO against ``saddleback_fix``), the views check with the
+footprint of ``saddleback_fix`` against the base's and of ``saddleback_1250``
+against ``saddleback_fix``'s, the read of macro input pins, the views' timing
+and the top's timing against the models of every revision (``make
+check_views macro_pins views_timing views_top``), the equivalence of each
+fresh layout and of the ECO, and the ECO's two comparisons. No spare is used
+in any revision.
 
 
 Equivalence of the layout
@@ -486,22 +564,13 @@ which the scan shift simulation and the spare check cover. The sign-off
 command's own equivalence check reads the full netlist and passes with the
 spares in place.
 
-After the metal change, ``make fix_equivalence`` and ``make
-eco_equivalence`` prove ``saddleback_fix``'s and the ECO's netlists against
-the patched RTL. The first step compares the patched RTL with its synthesis.
-In the second, the compared copy keeps the 20 spares that the change used and
-names each of the three used spare flops after the register that its role in
-the map gives (``event_delay1[3]``, ``event_delay2[3]`` and
-``u_regs/status[3]``), and it leaves out only the unused spares, as above. The
-layout holds the frozen RTL's synthesis with the change, while the golden is
-the patched RTL's synthesis, and the two code the states that no reset
-reaches of five registers of the group reader (``remaining[4:0]``) in
-different ways, so a comparison register by register finds them different in
-a state that no reset leads to. That step therefore runs from a reset of
-three core cycles on both domains with registers free, and passes; its pass
-claims less than a paired one. The sign-off command's equivalence, which
-pairs registers from matching start states, passes on both netlists with all
-24,937 registers proved.
+``make fix_equivalence`` and ``make grade_equivalence`` prove the routed
+netlists of ``saddleback_fix`` and ``saddleback_1250`` against their own
+synthesis register by register, and that synthesis against the changed RTL.
+``make eco_equivalence`` proves the routed ECO netlist against the synthesis
+of ``saddleback_fix``, since the ECO changes no function. The sign-off
+command's own equivalence, which pairs registers from matching start states,
+runs on every netlist as well.
 
 
 Coverage and mutants
@@ -859,21 +928,32 @@ DEF, and it fails on a macro that is missing from either.
      - every ECO run
    * - base checksums
      - an unused spare NAND2 moved 0.54 um east in the rebuilt base's DEF
-     - ``the rebuilt base differs from release 1.2's, which the change starts
-       from``
+     - ``the rebuilt base differs from release 1.2's``
      - every ``saddleback_fix`` run
-   * - aims of the metal change
-     - the change's hold aim patched to 200 ps
-     - ``the change misses: ...``
+   * - target check of the changed revision
+     - a utilization ceiling of 55% added to its settings
+     - ``FAIL utilization``
      - every ``saddleback_fix`` run
-   * - spare check of the metal change
-     - the map's ``event_tail`` row naming an unused spare
-     - ``spare_g010_nand2_0 is used (A, B, Y connected) but not in the map``
+   * - footprint in the views of the changed revision
+     - ``sao_valid`` taken out of its LEF
+     - ``against build/views/saddleback: 1 pins missing, first sao_valid``
      - every ``saddleback_fix`` run
-   * - scan-chain view of the metal change
-     - the used spare flop ``spare_g010_sdf_0`` marked ``yes`` in the view
-     - ``... is marked yes, the netlist gives used ...``
+   * - scan-chain view of the changed revision
+     - flops 10 and 11 of chain 3 swapped in its scan-chain view
+     - ``saddleback_scan.txt: chain 3 differs from the netlist``
      - every ``saddleback_fix`` run
+   * - target check of the grade
+     - its utilization ceiling lowered from 58% to 55%
+     - ``FAIL utilization``
+     - every ``saddleback_1250`` run
+   * - macro input pins of the grade
+     - the driver shared by six write data pins weakened in its views' netlist
+     - ``FAIL saddleback_1250: macro input pins above 227 ps``
+     - every ``saddleback_1250`` run
+   * - footprint in the views of the grade
+     - ``sao_valid`` taken out of its LEF
+     - ``against build/views/saddleback_fix: 1 pins missing, first sao_valid``
+     - every ``saddleback_1250`` run
 
 No fault is kept for release runs only. In release 1.1 the six base faults
 took 296 s and the four ECO faults 156 s with ``--only faults -j 4``. The budget fault is the
