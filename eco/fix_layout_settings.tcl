@@ -4,11 +4,10 @@
 # Repair after the tree swaps thresholds first, which costs no area.
 set setup_swaps_first 1
 
-# Macro input pins should stay within the macros' 227 ps range of input slew at SS. The drivers are
-# sized at the tree for 150 ps on placement wires, and the transpose control pins, whose nets are
-# kept from every later repair, for 100 ps. An aim of 180 ps left four line-store write data pins
-# at up to 233 ps once routed, and 150 ps leaves two, on a write data net that runs 200 um along
-# the slot macros from a buffer that the repair after the tree puts in.
+# Macro input pins must stay within the macros' 227 ps range of input slew at SS. The drivers are
+# sized at the tree for 150 ps on placement wires, since the grade's 180 ps left four line-store
+# write data pins at up to 233 ps once routed here, and the transpose control pins, whose nets are
+# kept from every later repair, for 100 ps.
 set macro_pin_slew_aim 150
 set macro_control_slew_aim 100
 set macro_pin_buffer BUFx4f_ASAP7_75t_L

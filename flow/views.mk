@@ -72,9 +72,9 @@ views_top:
 	exit $$status
 
 # Slew at every macro input pin at SS, against the macros' range (the last index of their tables
-# and their default_max_transition), which the timer does not count at input pins. The 1.25 GHz
-# grade is held to it, and the other revisions can be read with MACRO_PIN_NAMES.
-MACRO_PIN_NAMES ?= $(DESIGN_TOP)_1250
+# and their default_max_transition), which the timer does not count at input pins. Every revision
+# that ships is held to it, and release 1.2's base, rebuilt unchanged, is not.
+MACRO_PIN_NAMES ?= $(DESIGN_TOP)_fix $(DESIGN_TOP)_eco $(DESIGN_TOP)_1250
 MACRO_PIN_SLEW_LIMIT = 227
 
 macro_pins:
