@@ -1713,9 +1713,11 @@ for data pins and 100 ps for control pins, since the control nets are kept
 from every later repair and one read 236 ps routed where placement wires gave
 under 180 ps. The drivers of control pins are then kept as sized, because
 repair had turned one such buffer into a hold cell. No hold cell drives any of
-the 80 transpose control pins. ``make macro_pins`` reads every macro input
-pin's slew at SS on the delivered netlist and parasitics and fails above
-227 ps.
+the 80 transpose control pins. The layout of ``saddleback_fix`` sizes its
+drivers in the same way with a data aim of 150 ps, since 180 ps left four of
+its write data pins at up to 233 ps once routed. ``make macro_pins`` reads
+every macro input pin's slew at SS on the delivered netlist and parasitics of
+each shipping revision and fails above 227 ps.
 
 
 Verification plan
