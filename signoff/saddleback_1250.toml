@@ -146,7 +146,7 @@ needs = ["build/saddleback_1250/final.def", "build/saddleback_1250/final.v"]
 [[fault]]
 name = "grade_write_data_driver_weakened"
 build = "python3 tests/faults/weaken_driver.py build/views/saddleback_1250/saddleback.v --shared 6"
-command = "make macro_pins"
+command = "make macro_pins MACRO_PIN_NAMES=saddleback_1250"
 says = "FAIL saddleback_1250: macro input pins above 227 ps"
 needs = ["build/views/saddleback_1250/saddleback.v", "build/views/saddleback_1250/saddleback_SS.spef",
          "build/views/saddleback_1250/saddleback_func.sdc"]
