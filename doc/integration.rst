@@ -459,13 +459,13 @@ budgets of the ports that it affects.
 
 The block keeps its own hold margin. Its layout repairs hold to 20 ps at
 every corner, and a last round for slew limits on the routed wires may take a
-few paths under that. Sign-off holds both revisions to at least 15 ps at SS
+few paths under that. Sign-off holds every revision to at least 15 ps at SS
 and FF in both modes (a goal of each sign-off configuration). The recorded
-sign-off runs of release 1.3 (runs 39 and 40) read +16.7 ps at FF and +50.1 ps
-at SS in ``saddleback_fix`` and +16.6 ps and +50.5 ps in the ECO
+sign-off runs of release 1.5 (runs 54 and 55) read +17.9 ps at FF and
++46.0 ps at SS in ``saddleback_fix`` and +17.6 ps and +44.5 ps in the ECO
 revision, and the views' timing read of the delivered netlist and parasitics
-gives +17.8 ps at FF and +56.1 ps at SS in ``saddleback_fix`` and +17.7 ps and
-+55.7 ps in the ECO revision. A top that times the block flat, with its own clock arrivals and
+gives +21.1 ps at FF and +49.6 ps at SS in ``saddleback_fix`` and +21.1 ps
+and +46.9 ps in the ECO revision. A top that times the block flat, with its own clock arrivals and
 parasitics, can read hold inside the block a few picoseconds worse than the
 block's own run, and the margin above zero leaves room for that. The top
 need not repair hold inside the block, and the timing models hide paths
@@ -691,32 +691,32 @@ cycle and the top keeps the same time for its wires. The control ports keep
    :header-rows: 1
 
    * - figure
-     - ``saddleback_1250`` at 1.25 GHz (run 48)
-     - ``saddleback_fix`` at 1.1 GHz (run 39)
+     - ``saddleback_1250`` at 1.25 GHz (run 56)
+     - ``saddleback_fix`` at 1.1 GHz (run 54)
    * - setup slack at SS, promised to the top
-     - at least 25 ps (+39.5 ps in run 48)
-     - at least 50 ps (+83.4 ps)
+     - at least 25 ps (+39.7 ps in run 56)
+     - at least 50 ps (+82.0 ps)
    * - hold slack at SS and FF
-     - at least 15 ps (+47.7 and +18.5 ps)
-     - at least 15 ps (+50.1 and +16.7 ps)
+     - at least 15 ps (+40.2 and +15.1 ps)
+     - at least 15 ps (+46.0 and +17.9 ps)
    * - clock latency and skew at the registers
-     - 355 ps, 36.9 ps
-     - 336 ps, 30.4 ps
+     - 328 ps, 32.0 ps
+     - 338 ps, 32.6 ps
    * - power in the workload run
-     - 182.2 mW
-     - 158.9 mW
+     - 181.4 mW
+     - 159.1 mW
    * - static IR drop, VDD and VSS
-     - 1.62% and 2.03%
+     - 1.61% and 2.03%
      - 1.42% and 1.78%
 
 The grade promises 25 ps of setup slack at SS, not the 50 ps of the 1.1 GHz
 revisions, because the same outline leaves its repair little area and its
 worst paths are logic depth that synthesis at 800 ps only just closes. The
-clock latency is 19 ps longer and the skew 6.5 ps wider than at 1.1 GHz; the
-run records give the branch that causes the skew. The
+clock latency is 10 ps shorter and the skew 0.6 ps narrower than at
+1.1 GHz. The
 macros' power for the IR drop is scaled by 1.25/1.1 (2.85 mW for the 256x128
 macro and 1.14 mW for the others). The views' timing of the delivered netlist
-and parasitics reads +34.9 ps of setup at SS and +19.4 ps of hold
+and parasitics reads +34.5 ps of setup at SS and +17.0 ps of hold
 at FF. The grade's views are made by ``make views_grade`` into
 ``build/views/saddleback_1250``, with the file names of the other revisions.
 The clock insertion delay in its timing models is its own, and the top's tree

@@ -545,3 +545,43 @@ estimated. Area is the placed standard-cell and macro area.
      - 0
      - 40,160 (placed)
      - ``021_release.rst``
+   * - 53
+     - b0f4570
+     - recorded whole sign-off of ``saddleback``
+     - +83.4
+     - 0
+     - +16.7 (FF)
+     - 0
+     - 0
+     - 40,516
+     - ``022_short_reset_region.rst``
+   * - 54
+     - 449875a
+     - recorded whole sign-off of ``saddleback_fix``, fresh layout
+     - +82.0
+     - 0
+     - +17.9 (FF)
+     - 0
+     - 0
+     - 40,759
+     - ``022_short_reset_region.rst``
+   * - 55
+     - 449875a
+     - recorded whole sign-off of ``saddleback_eco``
+     - +66.4
+     - 0
+     - +17.6 (FF)
+     - 0
+     - 0
+     - 40,792
+     - ``022_short_reset_region.rst``
+   * - 56
+     - 8c98963
+     - recorded whole sign-off of ``saddleback_1250``
+     - +39.7
+     - 0
+     - +15.1 (FF)
+     - 0
+     - 0
+     - 40,919
+     - ``022_short_reset_region.rst``
