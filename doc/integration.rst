@@ -436,13 +436,13 @@ its latest register:
      - ``saddleback_fix`` and ``saddleback_eco`` (ps)
      - ``saddleback_1250`` (ps)
    * - SS
-     - 269 to 321
+     - 268 to 317
      - 259 to 311
    * - TT
-     - 202 to 241
+     - 202 to 237
      - 193 to 228
    * - FF
-     - 164 to 196
+     - 163 to 192
      - 154 to 183
 
 The top's clock tree must
@@ -464,8 +464,8 @@ and FF in both modes (a goal of each sign-off configuration). The recorded
 sign-off runs of release 1.5 (runs 54 and 55) read +17.9 ps at FF and
 +46.0 ps at SS in ``saddleback_fix`` and +17.6 ps and +44.5 ps in the ECO
 revision, and the views' timing read of the delivered netlist and parasitics
-gives +21.1 ps at FF and +49.6 ps at SS in ``saddleback_fix`` and +21.1 ps
-and +46.9 ps in the ECO revision. A top that times the block flat, with its own clock arrivals and
+gives +21.2 ps at FF and +46.6 ps at SS in ``saddleback_fix`` and +20.4 ps
+and +46.6 ps in the ECO revision. A top that times the block flat, with its own clock arrivals and
 parasitics, can read hold inside the block a few picoseconds worse than the
 block's own run, and the margin above zero leaves room for that. The top
 need not repair hold inside the block, and the timing models hide paths
@@ -539,7 +539,7 @@ constant, and ``scan_en``, which is held at 0.
 
 The AXI ports read at the top, against the block's own timing of the
 delivered netlist and parasitics (``make views_timing views_top`` on the
-views of commit b0f4570):
+views of the recorded layouts of runs 54 to 56):
 
 .. list-table::
    :header-rows: 1
@@ -550,22 +550,23 @@ views of commit b0f4570):
      - hold at FF, top (ps)
      - hold at FF, block (ps)
    * - ``saddleback_fix``, ``saddleback_eco``
-     - +569.9
-     - +593.5
-     - +37.0
-     - +50.3
+     - +570.5
+     - +598.1
+     - +34.7, +35.1
+     - +46.8
    * - ``saddleback_1250``
      - +348.0
      - +378.6
      - +31.9
      - +44.3
 
-The top reads the AXI ports 13 to 31 ps below the block's own timing, because
+The top reads the AXI ports 12 to 31 ps below the block's own timing, because
 the block's AXI registers and the register that its budgets count from share
 the clock path through the clock gate, whose variation the block's timing
 removes and a top's cannot. For the other port groups the top reads setup
-within 5 ps and hold within 9 ps of the block's own, in either direction, as
-the models' arcs are tables read at the top's slews. The block's own figures
+between 21 ps below the block's own (the ECO's SAO outputs at SS) and 4 ps
+above it, and hold within 10 ps of it in either direction, as the models'
+arcs are tables read at the top's slews. The block's own figures
 remain the binding ones.
 
 
