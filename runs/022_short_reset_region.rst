@@ -5,8 +5,9 @@ Three defects of the shipped function and views were mended on the changed
 RTL and its hand-off views: a one-cycle AXI reset that answered an aborted
 access, filler blocks that changed a real block's horizontal edge, and timing
 models that time the AXI4-Lite pins at one core cycle. The RTL changes are
-the second patch, ``eco/short_reset_region.patch`` (commits 23aae19 and
-b0f4570), the views' mend is ``saddleback_top.sdc`` (commit d0509c2).
+the second patch, ``eco/short_reset_region.patch`` (commits 23aae19,
+b0f4570 and 449875a), the views' mend is ``saddleback_top.sdc`` (commit
+d0509c2).
 
 Causes
 ------
@@ -38,7 +39,8 @@ Tests and checks, before and after
 The changed testbench adds an AXI response monitor to every run, resets of 1,
 2 and 3 ``clk_axi`` cycles with accesses at E to ``+test=reset_axi``, and the
 generated ``filler_region`` case to ``+test=errors`` (the verification
-document gives the steps). Run with the spill-wait patch's RTL alone:
+document gives the steps). Run with the testbench of commit b0f4570 on the
+spill-wait patch's RTL alone:
 
 .. code-block:: text
 
